@@ -1,0 +1,22 @@
+// Reset register stage
+module duc_reset_stage (
+    input  logic clk,
+    input  logic rst_n_in,
+    input  logic test_mode,
+    output logic rst_n_out
+);
+
+    logic stage;
+
+    // delay the release by one edge
+    always_ff @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            stage <= 1'b0;
+        end else begin
+            stage <= 1'b1;
+        end
+    end
+
+    assign rst_n_out = test_mode ? rst_n_in : stage;
+
+endmodule
