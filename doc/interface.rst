@@ -97,7 +97,7 @@ low. Bytes beyond the seventh are passed on unchanged and ignored.
 Byte   Content
 ====== ===========================================================================
 B0     bit 7: 1 write, 0 read. Bits [6:4]: node, 0 for the top, 1 to 4 for lanes 0 to 3,
-       7 for a write to all lanes. Bits [3:0]: 0.
+       7 for a write to all lanes. Bits [3:0] are sent as 0 and ignored.
 B1     register address
 B2-B5  data bits [7:0], [15:8], [23:16], [31:24]
 B6     status, sent as 0. Bit 0 ACK, bit 1 ERR, bit 2 GO (commit accepted).
@@ -106,8 +106,12 @@ B6     status, sent as 0. Bit 0 ACK, bit 1 ERR, bit 2 GO (commit accepted).
 Each node forwards every byte one ring cycle later. The addressed node sets ACK if the address
 exists, replaces B2 to B5 with the register value for a read, and takes a write at the edge at which
 B6 passes it. A read of a write-only register returns 0. An access to an address that does not exist
-is passed on without ACK and changes nothing. A write to node 7 is taken by all four lanes. A frame
-to a node number that does not exist comes back unchanged.
+is passed on without ACK and changes nothing. A write to a read-only register gets ACK and changes
+nothing. A write to node 7 is taken by all four lanes, each deciding on its own, so a broadcast
+TBL_DATA write that one busy lane refuses comes back with ACK and ERR while the other lanes write.
+A read of node 7, and a frame to a node number that does not exist, come back unchanged. The top
+sets GO of a commit frame to its own decision, whatever the host sent, and ORs the other status
+bits.
 
 Top registers (node 0)
 ----------------------
@@ -132,7 +136,7 @@ SEG_START and SEG_LEN take effect at a commit. Their committed values reset with
 and their staging values with the ring domain, to the same reset values.
 
 STATUS.BUSY and STATUS.CORE_READY are ring-domain values. STATUS.PLAYING and STATUS.UNDERFLOW are
-copies of core-domain values, renewed by a request and acknowledge loop about every 200 ns.
+copies of core-domain values, renewed by a request and acknowledge loop every 6 ring cycles (300 ns).
 
 Lane registers (nodes 1 to 4, and 7 for writes)
 -----------------------------------------------

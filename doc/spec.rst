@@ -138,7 +138,8 @@ register and is not still waiting in its holding register after this edge.
 Flush
 ^^^^^
 
-A flush empties every holding register and the pin register, and sets the accepted and available
+A flush empties every holding register and the pin register (a word accepted at the flush edge is
+dropped, and a write loaded into a bank control register at that edge still completes), and sets the accepted and available
 counts to zero, and sets the read position to its start value (p_int = 1, p_rem = 0). It happens at core reset, at the edge at which playback
 stops, and at the first edge after a commit edge (x+1, see Register ring) when playback is stopped
 and the committed CTRL value has FLUSH set.
@@ -177,7 +178,8 @@ at offset o_k = (start_k - 2*W0) mod L within the eight samples of those four wo
 most 3. Because a loop segment is a multiple of 8 words, the wrap keeps the banks of the four words
 distinct.
 
-In stream mode the window is available when word W0+3 is available, that is when (A - W0) mod 8,192
+The read word used by the ``iq_ready`` rule is W0 of the position register in the current cycle. In
+stream mode the window is available when word W0+3 is available, that is when (A - W0) mod 8,192
 is at least 4. In loop mode every window is available. If playback runs and the window is not
 available, the position holds, no read is issued, every lane receives an invalid window, and the
 sticky UNDERFLOW flag is set. Invalid windows produce zero samples. The holding registers then keep
@@ -192,8 +194,8 @@ RATIO_N, RATIO_D, RECIP, SEG_START, SEG_LEN). While playback is stopped the acti
 committed values in every cycle. While playback runs it is frozen, so a commit during playback
 changes the ratio and the segment only at the next start.
 
-The ``trigger`` port is sampled by a pin register. A trigger sampled high at edge t0 acts at edge
-t0+1 as follows:
+The ``trigger`` port is sampled by a pin register, and every cycle in which it is sampled high is a
+trigger. A trigger sampled high at edge t0 acts at edge t0+1 as follows:
 
 * Start, if CTRL.TRIG_START and CTRL.ENABLE are set. When stopped, playback starts: the active
   configuration is loaded, the position is set to its start value and UNDERFLOW is cleared. When
@@ -203,7 +205,11 @@ t0+1 as follows:
   lane at edge t0+3.
 
 Playback stops at the first edge after the commit edge at which CTRL.ENABLE is committed as 0, and
-stays stopped while it is 0.
+stays stopped while it is 0. The window of that last cycle is still issued if it is available. A
+start while ENABLE is 0 is ignored. A start and a flush at the same edge both act, and a start
+clears UNDERFLOW even where the same edge would set it. In loop mode ``iq_ready`` falls at the start
+edge, and the loop rule compares with the committed SEG_LEN. A segment that passes ring word 4,095
+wraps to word 0. SEG_LEN outside 8 to 4,096 is not supported.
 A frequency hop is a commit of new NCO values followed by a trigger with only TRIG_APPLY enabled.
 
 The top broadcasts ``lane_ctl[2:0]`` from a register to every lane. Each lane captures it in an
@@ -340,9 +346,10 @@ reset through one more register stage of the same depth in every lane, so all fo
 reset in the same cycle, one cycle after the top. While ``test_mode`` is high each synchronizer and
 each lane stage passes its pin reset through, so that scan shift cannot reset a domain.
 
-Every core register that drives an SRAM input (control registers of the banks and of the NCO table)
-has a synchronous reset from the synchronized core reset. An asynchronous assertion close to a clock
-edge therefore cannot change an SRAM input inside the macro's hold window.
+Every core register that drives an SRAM enable or address (control registers of the banks and of
+the NCO table) has a synchronous reset from the synchronized core reset, and the write data
+registers have no reset. An asynchronous assertion close to a clock edge therefore cannot change an
+SRAM input inside the macro's hold window.
 
 ===================== ====================================================================
 Reset alone           Effect
