@@ -62,10 +62,24 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst64",
+      "+test=burst_frac",
+      "+test=loop",
+      "+test=hop",
+      "+test=commit",
+      "+test=ring +seed=7",
+      "+test=prefill",
+      "+test=gaps +seed=3",
+      "+test=resets +seed=5",
+      "+test=reset_sweep",
+      "+test=after_reset"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0"
+    "instance": "dut.u_lane0",
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/duc_model.sv",

@@ -62,9 +62,23 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst64",
+      "+test=burst_frac",
+      "+test=loop",
+      "+test=hop",
+      "+test=commit",
+      "+test=ring +seed=7",
+      "+test=prefill",
+      "+test=gaps +seed=3",
+      "+test=resets +seed=5",
+      "+test=reset_sweep",
+      "+test=after_reset"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/duc_model.sv",

@@ -104,7 +104,7 @@ B6     status, sent as 0. Bit 0 ACK, bit 1 ERR, bit 2 GO (commit accepted).
 ====== ===========================================================================
 
 Each node forwards every byte one ring cycle later. The addressed node sets ACK if the address
-exists, replaces B2 to B5 with the register value for a read, and takes a write at the edge at which
+exists, replaces B2 to B5 with the register value that it held when B1 passed the node for a read, and takes a write at the edge at which
 B6 passes it. A read of a write-only register returns 0. An access to an address that does not exist
 is passed on without ACK and changes nothing. A write to a read-only register gets ACK and changes
 nothing. A write to node 7 is taken by all four lanes, each deciding on its own, so a broadcast

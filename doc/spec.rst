@@ -322,7 +322,8 @@ second stage shows it (edge x), the top copies its transfer registers to its com
 raises the acknowledge and sends ``lane_ctl.commit``. Every lane copies its transfer registers to
 its committed registers at edge x+2. The acknowledge is synchronized back into the ring domain with
 two flip-flops and drops the request, and the core drops the acknowledge when it sees the request
-low. STATUS.BUSY is set from the commit frame until the acknowledge is seen low again, and a trigger
+low. STATUS.BUSY is set from the commit frame until the synchronized acknowledge shows 0, and it is 0 in
+that cycle, and a trigger
 sent after BUSY reads 0 always meets the new values.
 
 Every transfer between the clocks uses such a level request and acknowledge: the commit, the NCO
@@ -336,6 +337,11 @@ table transfer register, raises the request and increments TBL_ADDR. The core do
 table at the edge after its synchronizer shows the request, but only while ``lane_ctl.active`` is 0.
 Otherwise it holds the write until playback has stopped and the last valid sample has left the DAC
 register. STATUS.TBL_BUSY is 1 until the acknowledge is seen low again.
+
+STATUS.CORE_READY of each node is a two-flip-flop synchronizer in the ring domain of a core
+flip-flop that is cleared by the node's core reset and set at every core edge after it. It
+therefore rises at the second or third ring edge after the first core edge that follows the
+release.
 
 Resets
 ------

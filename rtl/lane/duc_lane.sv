@@ -88,6 +88,7 @@ module duc_lane #(
         end
     end
 
+    // decode ring frames and hold the committed values
     lane_ring_node #(
         .EQ_TAPS (EQ_TAPS)
     ) u_ring_node (
@@ -111,6 +112,7 @@ module duc_lane #(
         .tbl_data       (tbl_data)
     );
 
+    // interpolate the window
     farrow u_farrow (
         .clk            (core_clk),
         .rst_n          (lane_core_rst_n),
@@ -119,6 +121,7 @@ module duc_lane #(
         .quadrature_e11 (quadrature_e11)
     );
 
+    // look up cos and sin for the window's phase
     nco u_nco (
         .clk           (core_clk),
         .rst_n         (lane_core_rst_n),
@@ -133,6 +136,7 @@ module duc_lane #(
         .sine_e11      (sine_e11)
     );
 
+    // mix to the real IF
     mixer u_mixer (
         .clk            (core_clk),
         .rst_n          (lane_core_rst_n),
@@ -143,6 +147,7 @@ module duc_lane #(
         .sample_e14     (sample_e14)
     );
 
+    // trade IF samples with the other lanes
     exchange #(
         .EQ_TAPS (EQ_TAPS)
     ) u_exchange (
@@ -157,6 +162,7 @@ module duc_lane #(
         .taps_e16   (taps_e16)
     );
 
+    // equalize the full-rate stream
     equalizer #(
         .EQ_TAPS (EQ_TAPS)
     ) u_equalizer (
