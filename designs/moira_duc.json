@@ -84,7 +84,8 @@
   "model": "model/duc_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "duc_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -152,10 +152,9 @@ Address  Name         Type  Reset        Fields
 0x04     STATUS       R     0x00000000   bit 0 TBL_BUSY, bit 1 CORE_READY
 0x08     EQ_COEF0     RW    0x00004000   bits [15:0], h0
 0x09     EQ_COEF1     RW    0x00000000   bits [15:0], h1
-0x0A     EQ_COEF2     RW    0x00000000   bits [15:0], h2
 ======== ============ ===== ============ ==========================================================
 
-There is one EQ_COEF register for each of h0 to hH, so with EQ_TAPS = 5 the last is EQ_COEF2.
+There is one EQ_COEF register for each of h0 to hH, so with EQ_TAPS = 3 the last is EQ_COEF1.
 NCO_PHASE, NCO_INCR and the EQ_COEF registers take effect at a commit. The NCO values then wait in
 the committed set for an apply.
 

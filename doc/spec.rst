@@ -21,7 +21,7 @@ Partition                ``duc_lane``, instances ``u_lane0`` to ``u_lane3`` from
 Clocks                   ``core_clk`` (8.680 ns), ``ring_clk`` (50 ns, asynchronous)
 Modes                    ``func``, and ``shift`` with both clocks at 50 ns
 Resets                   ``core_rst_n``, ``ring_rst_n``, active low, asserted asynchronously
-Sizing parameter         ``EQ_TAPS`` (odd, 3 to 7), set to 5
+Sizing parameter         ``EQ_TAPS`` (odd, 3 to 7), set to 3 (see Sizing)
 Segment SRAM             ``RM_IHPSG13_1P_512x64_c2_bm_bist``, eight in the top
 NCO SRAM                 ``RM_IHPSG13_1P_256x32_c2_bm_bist``, one in each lane
 ======================== ==========================================================
@@ -412,6 +412,25 @@ partition. A north channel of about 400 um above the row carries the window and 
 repeaters and the top's control logic. A south channel of about 50 um carries clocks, resets,
 ``lane_ctl``, the ring and scan. The DAC retiming register sits at the east edge. The top routes
 signals on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
+
+Sizing
+------
+
+The first synthesis of each level (flow script of the synthesis stage, slow-corner library, buffers
+and ties not counted) gave these logic cell counts. ``EQ_TAPS`` is set to 3, the value that comes
+nearest the planned 18,000 cells a lane. The lane keeps the symmetric structure, so 5 or 7 taps
+need only the parameter and a new run.
+
+=================== ============ ============ =========
+Level               EQ_TAPS = 3  EQ_TAPS = 5  Planned
+=================== ============ ============ =========
+``duc_lane``        22,644       24,891       18,000
+``moira_duc`` own   about 14,500              13,000
+=================== ============ ============ =========
+
+The lane is larger than planned because each of the six Horner multipliers and the two mixer
+multipliers is built with two registered partial products, so that every stage meets the slow
+corner. The top's own logic figure comes from a synthesis with the lanes as black boxes.
 
 Power
 -----

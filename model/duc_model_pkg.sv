@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 package duc_model_pkg;
 
-  localparam int EQ_TAPS = 5;
+  localparam int EQ_TAPS = 3;
   localparam int EQ_HALF = (EQ_TAPS - 1) / 2;
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_000E;

@@ -506,7 +506,8 @@ module moira_duc_tb;
   task automatic set_equalizer(input int node, input int h0, input int h1, input int h2);
     reg_write(node, LANE_EQ_COEF0, 32'(h0) & 32'hFFFF);
     reg_write(node, LANE_EQ_COEF0 + 8'd1, 32'(h1) & 32'hFFFF);
-    reg_write(node, LANE_EQ_COEF0 + 8'd2, 32'(h2) & 32'hFFFF);
+    if (EQ_HALF >= 2)
+      reg_write(node, LANE_EQ_COEF0 + 8'd2, 32'(h2) & 32'hFFFF);
   endtask
 
   task automatic set_nco(input int node, input logic [31:0] phase, input logic [31:0] increment);
@@ -850,8 +851,10 @@ module moira_duc_tb;
     longint switch_cycle [4];
     int bad;
     dc = {16'(7000), 16'(-23000)};
-    h_old = '{16'sd16384, 16'sd0, 16'sd0};
-    h_new = '{16'sd12000, 16'sd3000, -16'sd1000};
+    for (int i = 0; i <= EQ_HALF; i++) begin
+      h_old[i] = (i == 0) ? 16'sd16384 : 16'sd0;
+      h_new[i] = (i == 0) ? 16'sd12000 : (i == 1) ? 16'sd3000 : -16'sd1000;
+    end
     phase = 32'h2000_0000;
     increment = 32'h0055_5555;
     power_up();
@@ -878,7 +881,7 @@ module moira_duc_tb;
     mark = core_cycle;
     fork
       begin
-        set_equalizer(NODE_ALL, h_new[0], h_new[1], h_new[2]);
+        set_equalizer(NODE_ALL, h_new[0], h_new[1], -1000);
         set_nco(NODE_ALL, phase, increment);
       end
       begin
@@ -964,8 +967,8 @@ module moira_duc_tb;
       reg_expect(k, LANE_TBL_DATA, 32'h0);
       reg_expect(k, LANE_STATUS, 32'h0000_0002);
       reg_expect(k, LANE_EQ_COEF0, 32'h0000_4000);
-      reg_expect(k, LANE_EQ_COEF0 + 8'd1, 32'h0);
-      reg_expect(k, LANE_EQ_COEF0 + 8'd2, 32'h0);
+      for (int i = 1; i <= EQ_HALF; i++)
+        reg_expect(k, LANE_EQ_COEF0 + 8'(i), 32'h0);
     end
 
     // write and read back with field masks
@@ -985,13 +988,13 @@ module moira_duc_tb;
       reg_write(k, LANE_NCO_PHASE, 32'h1111_0000 * k + 32'h0000_0101);
       reg_write(k, LANE_NCO_INCR, 32'hF0F0_0000 + 32'(k));
       reg_write(k, LANE_TBL_ADDR, 32'hFFFF_FF00 + 32'(17 * k));
-      reg_write(k, LANE_EQ_COEF0 + 8'd2, 32'hFFFF_8000 + 32'(k));
+      reg_write(k, LANE_EQ_COEF0 + 8'(EQ_HALF), 32'hFFFF_8000 + 32'(k));
     end
     for (int k = 1; k <= 4; k++) begin
       reg_expect(k, LANE_NCO_PHASE, 32'h1111_0000 * k + 32'h0000_0101);
       reg_expect(k, LANE_NCO_INCR, 32'hF0F0_0000 + 32'(k));
       reg_expect(k, LANE_TBL_ADDR, 32'(17 * k));
-      reg_expect(k, LANE_EQ_COEF0 + 8'd2, 32'h0000_8000 + 32'(k));
+      reg_expect(k, LANE_EQ_COEF0 + 8'(EQ_HALF), 32'h0000_8000 + 32'(k));
     end
 
     // missing addresses and nodes, read-only registers, long frames
@@ -999,8 +1002,8 @@ module moira_duc_tb;
     check(value == 32'hCAFE_F00D, "read of a missing top address passes unchanged");
     ring_access(1'b0, 2, 8'h05, 32'h0BAD_BEEF, 8'h00, value, status);
     check(value == 32'h0BAD_BEEF, "read of a missing lane address passes unchanged");
-    ring_access(1'b1, 3, 8'h0B, 32'h1234_5678, 8'h00, value, status);
-    reg_expect(3, LANE_EQ_COEF0 + 8'd2, 32'h0000_8003);
+    ring_access(1'b1, 3, LANE_EQ_COEF0 + 8'(EQ_HALF + 1), 32'h1234_5678, 8'h00, value, status);
+    reg_expect(3, LANE_EQ_COEF0 + 8'(EQ_HALF), 32'h0000_8003);
     for (int node = 5; node <= 6; node++) begin
       ring_access(1'b1, node, 8'h00, 32'h8765_4321, 8'h00, value, status);
       ring_access(1'b0, node, 8'h01, 32'h1357_9BDF, 8'h00, value, status);

@@ -1,6 +1,6 @@
 // Lane partition
 module duc_lane #(
-    parameter int EQ_TAPS = 5
+    parameter int EQ_TAPS = 3
 ) (
     input  logic         core_clk,
     input  logic         ring_clk,

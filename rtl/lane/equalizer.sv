@@ -1,6 +1,6 @@
 // Symmetric FIR equalizer
 module equalizer #(
-    parameter int EQ_TAPS = 5
+    parameter int EQ_TAPS = 3
 ) (
     input  logic                               clk,
     input  logic                               rst_n,

@@ -1,6 +1,6 @@
 // IF sample exchange
 module exchange #(
-    parameter int EQ_TAPS = 5
+    parameter int EQ_TAPS = 3
 ) (
     input  logic                          clk,
     input  logic                          rst_n,

@@ -1,6 +1,6 @@
 // Lane register ring node
 module lane_ring_node #(
-    parameter int EQ_TAPS = 5
+    parameter int EQ_TAPS = 3
 ) (
     input  logic                              ring_clk,
     input  logic                              ring_rst_n,

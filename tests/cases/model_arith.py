@@ -30,8 +30,14 @@ def mix(yi, yq, co, si):
     return sat16((yi * co - yq * si + (1 << 14)) >> 15)
 
 
+EQ_TAPS = 3
+EQ_HALF = (EQ_TAPS - 1) // 2
+
+
 def equalize(z, h):
-    acc = h[0] * z[2] + h[1] * (z[1] + z[3]) + h[2] * (z[0] + z[4])
+    acc = h[0] * z[EQ_HALF]
+    for i in range(1, EQ_HALF + 1):
+        acc += h[i] * (z[EQ_HALF - i] + z[EQ_HALF + i])
     return sat16((acc + (1 << 13)) >> 14)
 
 
@@ -74,8 +80,8 @@ def main():
         lines.append("%s %s %d" % (kind, " ".join(map(str, args)), expected))
     assert nco_map(1000, -32768, 1) == (32767, 1000)
     lines.append("nco 1000 -32768 1 32767 1000")
-    assert equalize([0, 0, 1000, 0, 0], [16384, 0, 0]) == 1000
-    lines.append("eq 0 0 1000 0 0 16384 0 0 1000")
+    assert equalize([0] * EQ_HALF + [1000] + [0] * EQ_HALF, [16384] + [0] * EQ_HALF) == 1000
+    lines.append("eq 0 1000 0 16384 0 1000")
     assert position_step(1, 0, 4096, 2048, 16384) == (3, 0)
     lines.append("step 1 0 4096 2048 16384 3 0")
     assert lane_position(1, 0, 3, 4096, 2048, 65535, 16384) == (1, 1, 2047)
@@ -93,8 +99,8 @@ def main():
         co, si = nco_map(c, s, q)
         lines.append("nco %d %d %d %d %d" % (c, s, q, co, si))
     for _ in range(200):
-        z = [s16(rng) for _ in range(5)]
-        h = [s16(rng) for _ in range(3)]
+        z = [s16(rng) for _ in range(EQ_TAPS)]
+        h = [s16(rng) for _ in range(EQ_HALF + 1)]
         lines.append("eq %s %s %d" % (" ".join(map(str, z)), " ".join(map(str, h)), equalize(z, h)))
     for _ in range(200):
         n = rng.randint(4096, 65535)

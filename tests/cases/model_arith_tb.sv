@@ -54,11 +54,15 @@ module model_arith_tb;
         "eq": begin
           logic signed [15:0] z [EQ_TAPS];
           logic signed [15:0] h [EQ_HALF+1];
-          void'($fscanf(fd, "%d %d %d %d %d %d %d %d %d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8]));
-          for (int i = 0; i < 5; i++)
-            z[i] = 16'(v[i]);
-          for (int i = 0; i < 3; i++)
-            h[i] = 16'(v[5+i]);
+          for (int i = 0; i < EQ_TAPS; i++) begin
+            void'($fscanf(fd, "%d", v[0]));
+            z[i] = 16'(v[0]);
+          end
+          for (int i = 0; i <= EQ_HALF; i++) begin
+            void'($fscanf(fd, "%d", v[0]));
+            h[i] = 16'(v[0]);
+          end
+          void'($fscanf(fd, "%d", v[8]));
           check("eq", longint'(equalize(z, h)), longint'(v[8]));
         end
         "step": begin
