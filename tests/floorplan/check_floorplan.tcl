@@ -204,6 +204,44 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $plain] == 0}] "every flip-flop is a scan flip-flop ([llength $plain] are not)"
 
+# Follow a scan net through repair buffers to the next scan input, or to the net with the port
+proc scan_successor {net} {
+    set queue [list $net]
+    set visited {}
+    set port_net $net
+    while {[llength $queue] > 0 && [dict size $visited] < 256} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $visited [$current getName]]} {
+            continue
+        }
+        dict set visited [$current getName] 1
+        if {[llength [$current getBTerms]] > 0} {
+            set port_net $current
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [list [$iterm getInst] $current]
+            }
+            if {[regexp {^sg13g2_(buf|dlygate|inv)} [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list "" $port_net]
+}
+
+proc scan_output_net {net} {
+    return [lindex [scan_successor $net] 1]
+}
+
 set seen {}
 foreach {index clock} $scan_chains {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -211,12 +249,9 @@ foreach {index clock} $scan_chains {
     set last ""
     set broken ""
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next [$iterm getInst]
-            }
-        }
+        set next [scan_successor $net]
+        set net [lindex $next 1]
+        set next [lindex $next 0]
         if {$next eq ""} {
             break
         }
@@ -234,6 +269,7 @@ foreach {index clock} $scan_chains {
         }
     }
     set ends 0
+    set net [scan_output_net $net]
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$index\]"} {
             set ends 1
