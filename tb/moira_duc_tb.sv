@@ -138,6 +138,7 @@ module moira_duc_tb;
   int          errors = 0;
   int          checks = 0;
   longint      valid_compared = 0;
+  longint      cycles_compared = 0;
   logic [63:0] dac_history [HISTORY];
   logic        frame_history [HISTORY];
 
@@ -206,6 +207,7 @@ module moira_duc_tb;
         report_mismatch("dac_data", "core", core_cycle, model_dac_data, dut_dac_data);
       if (model_dac_frame && dut_dac_frame && dut_dac_data === model_dac_data)
         valid_compared++;
+      cycles_compared++;
     end
   end
 
@@ -349,9 +351,12 @@ module moira_duc_tb;
     $display("FIGURE dac_samples_per_cycle %.3f", figure);
   endtask
 
+  longint core_reset_from = 0;
+
   task automatic core_reset(input int cycles);
     @(negedge core_clk);
     core_rst_n = 1'b0;
+    core_reset_from = core_cycle;
     repeat (cycles) @(negedge core_clk);
     core_rst_n = 1'b1;
   endtask
@@ -479,10 +484,13 @@ module moira_duc_tb;
     check(!value[0], "STATUS.BUSY clears");
   endtask
 
+  // Commit frames carry every data bit set, because a data byte with bit 2 set must not be taken for GO
+  localparam logic [31:0] COMMIT_DATA = 32'hFFFF_FFFF;
+
   task automatic commit();
     logic [31:0] value;
     logic [7:0] status;
-    ring_access(1'b1, NODE_TOP, TOP_COMMIT, 32'h0, ST_ACK | ST_GO, value, status);
+    ring_access(1'b1, NODE_TOP, TOP_COMMIT, COMMIT_DATA, ST_ACK | ST_GO, value, status);
     wait_commit_idle();
   endtask
 
@@ -693,11 +701,13 @@ module moira_duc_tb;
 
   task automatic test_loop();
     localparam int PERIOD = 320;
+    localparam int NEW_PERIOD = 64;
     longint t0;
     longint first;
     longint start;
     int repeats = 0;
     int differ = 0;
+    int changed = 0;
     power_up();
     setup_loop(5120, 1536, 296, 64, 32'h1234_5678, 32'h0300_0000);
     set_equalizer(NODE_ALL, 11000, 3000, -1500);
@@ -727,10 +737,37 @@ module moira_duc_tb;
     checks += repeats;
     $display("BENCH loop output repeated in %0d cycles", repeats);
 
-    // restart, then stop
+    // commit a new ratio and segment while playing, which keep the old loop until the next start
+    set_ratio(6144, 1536);
+    reg_write(NODE_TOP, TOP_SEG_START, 32'd312);
+    reg_write(NODE_TOP, TOP_SEG_LEN, 32'd32);
+    commit();
+    start = core_cycle;
+    core_wait(2 * PERIOD);
+    differ = 0;
+    for (longint c = start; c < start + 2 * PERIOD; c++)
+      if (!frame_history[int'(c % HISTORY)] ||
+          dac_history[int'(c % HISTORY)] != dac_history[int'((c - PERIOD) % HISTORY)])
+        differ++;
+    check(differ == 0, $sformatf("loop unchanged after a commit during playback (%0d differ)", differ));
+
+    // restart with the new values, a loop of 64 samples at R = 4
     pulse_trigger(t0);
     core_wait(400);
     expect_playing(1'b1, 1'b0);
+    differ = 0;
+    for (longint c = t0 + 100; c < t0 + 100 + 4 * NEW_PERIOD; c++) begin
+      if (!frame_history[int'(c % HISTORY)] ||
+          dac_history[int'(c % HISTORY)] != dac_history[int'((c + NEW_PERIOD) % HISTORY)])
+        differ++;
+      if (dac_history[int'(c % HISTORY)] != dac_history[int'((c - 2 * PERIOD) % HISTORY)])
+        changed++;
+    end
+    check(differ == 0, $sformatf("new loop repeats every %0d cycles after the restart (%0d differ)", NEW_PERIOD,
+                                 differ));
+    check(changed > 3 * NEW_PERIOD, $sformatf("new values act after the restart (%0d cycles changed)", changed));
+
+    // stop
     reg_write(NODE_TOP, TOP_CTRL, TRIG_START | TRIG_APPLY);
     commit();
     core_wait(40);
@@ -1034,8 +1071,8 @@ module moira_duc_tb;
     // two commits back to back: the second is refused
     set_equalizer(NODE_ALL, 16384, 0, 0);
     setup_loop(4096, 2048, 128, 8, 32'(5) << 22, 32'h0);
-    ring_send(header(1'b1, NODE_TOP), TOP_COMMIT, 32'h0, 0, 1);
-    ring_send(header(1'b1, NODE_TOP), TOP_COMMIT, 32'h0, 0, 1, ST_GO);
+    ring_send(header(1'b1, NODE_TOP), TOP_COMMIT, COMMIT_DATA, 0, 1);
+    ring_send(header(1'b1, NODE_TOP), TOP_COMMIT, COMMIT_DATA, 0, 1, ST_GO);
     ring_receive(frame, length, ok);
     check(ok && frame[55:48] == (ST_ACK | ST_GO), $sformatf("first commit accepted (%h)", frame[55:48]));
     ring_receive(frame, length, ok);
@@ -1073,6 +1110,11 @@ module moira_duc_tb;
     reg_read(4, LANE_STATUS, value);
     check(value[0], "lane 3 holds the broadcast table write while playing");
     check(dut_dac_data[47:32] == dc_if(dc, 32'(5) << 22), "held table write leaves the output alone");
+
+    // lane 3 refuses a write of its own while it holds the broadcast one
+    ring_access(1'b1, 4, LANE_TBL_DATA, 32'h5A5A_A5A5, ST_ACK | ST_ERR, value, status);
+    reg_expect(4, LANE_TBL_ADDR, 32'd1);
+    reg_expect(4, LANE_TBL_DATA, table_image[0]);
 
     // stop, and the held writes go in
     reg_write(NODE_TOP, TOP_CTRL, TRIG_START | TRIG_APPLY);
@@ -1129,6 +1171,7 @@ module moira_duc_tb;
   // ------------------------------------------------------------------
 
   task automatic test_underflow();
+    logic [31:0] value;
     longint t0;
     longint first;
     longint mark;
@@ -1160,6 +1203,24 @@ module moira_duc_tb;
     check(zeros > 50 && nonzero == 0, $sformatf("zeros during underflow (%0d checked, %0d not zero)", zeros,
                                                  nonzero));
     expect_playing(1'b1, 1'b1);
+
+    // a table write waits while playback runs with the reader dry and the pipeline empty
+    host_on = 1'b0;
+    core_wait(100);
+    mark = core_cycle;
+    reg_write(NODE_ALL, LANE_TBL_ADDR, 32'd40);
+    reg_write(NODE_ALL, LANE_TBL_DATA, {16'(-12000), 16'(25000)});
+    ring_wait(40);
+    for (int k = 1; k <= 4; k++) begin
+      reg_read(k, LANE_STATUS, value);
+      check(value[0], $sformatf("node %0d holds the table write during underflow", k));
+    end
+    gaps = 0;
+    for (longint c = mark; c < core_cycle; c++)
+      if (!frame_history[int'(c % HISTORY)])
+        gaps++;
+    check(gaps == core_cycle - mark, "no valid output while the table write waits");
+    host_on = 1'b1;
 
     // full-rate input recovers a gapless output
     host_gap = 0;
@@ -1230,6 +1291,7 @@ module moira_duc_tb;
     logic [31:0] value;
     int gaps;
     longint t0;
+    longint mark;
 
     // random inputs while both domains are held in reset
     fork
@@ -1271,10 +1333,20 @@ module moira_duc_tb;
         core_wait(random_range(0, 300));
         core_reset(4);
         $display("BENCH core reset ends at cycle %0d", core_cycle);
+        mark = cycles_compared;
+        core_wait(60);
+        check(cycles_compared - mark == 60, "the outputs right after the core reset are compared");
       end
     join
     core_wait(60);
     check(!dut_dac_frame, "core reset stops playback");
+    for (int k = 0; k < 4; k++) begin
+      int live = 0;
+      for (longint c = core_reset_from - 16; c < core_reset_from; c++)
+        if (frame_history[int'(c % HISTORY)] && dac_history[int'(c % HISTORY)][16*k +: 16] != 16'h0)
+          live++;
+      check(live >= 12, $sformatf("lane %0d carries samples up to the core reset (%0d of 16 cycles)", k, live));
+    end
     expect_playing(1'b0, 1'b0);
     reg_expect(NODE_TOP, TOP_RATIO_N, 32'd5120);
     reg_expect(4, LANE_EQ_COEF0 + 8'd1, 32'd2500);
@@ -1547,17 +1619,21 @@ module moira_duc_tb;
       begin
         @(negedge core_clk);
         core_rst_n = 1'b0;
-        repeat (400) @(negedge core_clk);
+        repeat (1500) @(negedge core_clk);
         core_rst_n = 1'b1;
       end
       begin
         ring_wait(6);
-        ring_access(1'b1, NODE_TOP, TOP_COMMIT, 32'h0, ST_ACK | ST_ERR, value, status);
+        ring_access(1'b1, NODE_TOP, TOP_COMMIT, COMMIT_DATA, ST_ACK | ST_ERR, value, status);
         reg_write(NODE_ALL, LANE_TBL_ADDR, 32'd9);
-        ring_access(1'b1, 2, LANE_TBL_DATA, 32'h1234_5678, ST_ACK | ST_ERR, value, status);
-        reg_expect(2, LANE_TBL_ADDR, 32'd9);
+        for (int k = 1; k <= 4; k++) begin
+          reg_expect(k, LANE_STATUS, 32'h0000_0000);
+          ring_access(1'b1, k, LANE_TBL_DATA, 32'h1234_5678 + 32'(k), ST_ACK | ST_ERR, value, status);
+          reg_expect(k, LANE_TBL_ADDR, 32'd9);
+        end
         reg_read(NODE_TOP, TOP_STATUS, value);
         check(value[1] == 1'b0, "CORE_READY reads 0 during the core reset");
+        check(!core_rst_n, "every access above falls within the core reset");
       end
     join
     @(negedge ring_clk);
@@ -1566,6 +1642,8 @@ module moira_duc_tb;
     reg_expect(2, LANE_TBL_ADDR, 32'd10);
     reg_read(NODE_TOP, TOP_STATUS, value);
     check(value[1] == 1'b1, "CORE_READY reads 1 after the core reset");
+    for (int k = 1; k <= 4; k++)
+      reg_expect(k, LANE_STATUS, 32'h0000_0002);
     finish_run(40, 250);
   endtask
 
