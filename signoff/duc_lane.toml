@@ -65,8 +65,13 @@ reason = "released by the core reset and synchronized into the ring domain as CO
 
 [[crossing]]
 scheme = "qualified"
-from = ["tbl_data", "tbl_addr"]
+from = ["tbl_addr"]
 reason = "table transfer register, held from before the request rises until the acknowledge falls"
+
+[[crossing]]
+scheme = "other"
+from = ["tbl_data"]
+reason = "table transfer data, held from before the request rises until the acknowledge falls; the SRAM write data register samples it every cycle and only the write enable, which follows the request synchronizer, qualifies it"
 
 [[crossing]]
 scheme = "other"

@@ -190,6 +190,39 @@ set placed_db [odb::dbDatabase_create]
 odb::read_db $placed_db $::env(CHECK_PLACED)
 set block [[$placed_db getChip] getBlock]
 
+# Supplies and macro legality in the placed database
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            incr unpowered
+        }
+    }
+}
+verdict [expr {$unpowered == 0}] "every supply pin is connected ($unpowered are not)"
+
+set macro_boxes {}
+set core [$block getCoreArea]
+set outside 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        incr outside
+    }
+    foreach other $macro_boxes {
+        if {[$box xMin] < [lindex $other 2] && [lindex $other 0] < [$box xMax] \
+            && [$box yMin] < [lindex $other 3] && [lindex $other 1] < [$box yMax]} {
+            incr outside
+        }
+    }
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+verdict [expr {$outside == 0}] "every macro lies inside the core and overlaps no other ($outside faults)"
+
 set flops {}
 set plain {}
 foreach inst [$block getInsts] {
