@@ -27,6 +27,14 @@ sdc = ["flow/constraints/moira_duc.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/moira_duc.shift.sdc"]
 
+# every port: driver and load, and a floor under the budgets that the specification leaves open
+[[timing.port]]
+name = "*"
+input_pct = [0, 20]
+output_pct = [0, 25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

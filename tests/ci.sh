@@ -1,0 +1,49 @@
+#!/bin/sh
+# Checks of every landing
+set -eu
+cd "$(dirname "$0")/.."
+failed=""
+
+step() {
+    name=$1
+    shift
+    echo "ci: $name"
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        echo "ci: $name passed"
+    else
+        echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+        tail -20 "build/ci/$name.log"
+        failed="$failed $name"
+    fi
+}
+
+mkdir -p build/ci
+
+# sign-off of sources, bench, coverage and mutants
+step function_top signoff run signoff/moira_duc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
+step function_lane signoff run signoff/duc_lane.toml --only lock,design,bench -j 4 --out build/signoff/ci_lane
+
+# own simulations of the RTL
+step latency tests/latency/run_latency.sh
+
+# flow through global placement of the partition, then its constraints and taps
+step place_lane make place-lane
+step early_lane signoff run signoff/duc_lane.toml --early build/duc_lane/3_place.odb --out build/signoff/ci_lane_early
+step synth_top make synth-top
+step early_top signoff run signoff/moira_duc.toml --early build/moira_duc/1_synth.v --out build/signoff/ci_top_early
+
+# floorplan and scan targets, with the check's own failure case
+step floorplan env CHECK_BLOCK=duc_lane CHECK_FLOORPLAN=build/duc_lane/2_floorplan.odb \
+    CHECK_PLACED=build/duc_lane/3_place.odb openroad -exit -no_splash -threads 1 tests/floorplan/check_floorplan.tcl
+step floorplan_bad_input tests/floorplan/bad_input.sh
+
+# four-state reset check and scan shift on the synthesized and placed netlists
+step xcheck tests/xcheck/run.sh
+step xcheck_bad_input tests/xcheck/bad_input.sh
+step scan_lane env SCAN_NETLIST=build/duc_lane/3_place.v tests/scan/run.sh
+
+if [ -n "$failed" ]; then
+    echo "ci: FAILED:$failed"
+    exit 1
+fi
+echo "ci: PASS"
