@@ -1,0 +1,121 @@
+# Moira-DUC physical flow
+
+SHELL := /bin/bash
+BUILD := build
+RTL_ROOT ?= rtl
+LANE_VIEWS_FROM ?= 6_final
+THREADS := 4
+
+export RTL_ROOT
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS := yosys
+OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+RUN := flow/scripts/run.sh
+STAMP := flow/scripts/stamp.sh
+COMMON := flow/common/config.tcl flow/common/load.tcl
+
+LANE_RTL = $(sort $(wildcard $(RTL_ROOT)/common/*.sv $(RTL_ROOT)/lane/*.sv))
+TOP_RTL = $(sort $(wildcard $(RTL_ROOT)/common/*.sv $(RTL_ROOT)/top/*.sv $(RTL_ROOT)/lane/*.sv))
+LANE_VIEWS := $(addprefix $(BUILD)/duc_lane/views/,duc_lane.lef duc_lane_slow.lib duc_lane_fast.lib duc_lane_typ.lib)
+
+.PHONY: all lane top views-lane FORCE
+.DELETE_ON_ERROR:
+all: lane top
+lane: finish-lane views-lane
+top: finish-top
+
+# One flow for each block: 1 block, 2 short name, 3 RTL files, 4 views of hardened blocks,
+# 5 SRAM macros, 6 hardened blocks.
+# Each stage runs when the checksum of its inputs changes. Its stamp is remade on every call, after
+# the inputs it names, and keeps its date while their content stays the same.
+define block_flow
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) finish-$(2)
+synth-$(2): $(BUILD)/$(1)/1_synth.v
+floorplan-$(2): $(BUILD)/$(1)/2_floorplan.odb
+place-$(2): $(BUILD)/$(1)/3_place.odb
+cts-$(2): $(BUILD)/$(1)/4_cts.odb
+route-$(2): $(BUILD)/$(1)/5_route.odb
+finish-$(2): $(BUILD)/$(1)/6_final.odb
+
+$(BUILD)/$(1)/stamps/1_synth: FORCE
+	@$(STAMP) $$@ $(3) flow/common/config.tcl flow/common/synth.tcl flow/scripts/abc.script flow/$(1)/setup.tcl
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
+	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 1_synth $(YOSYS) -c flow/common/synth.tcl
+
+$(BUILD)/$(1)/stamps/2_floorplan: FORCE | $(BUILD)/$(1)/1_synth.v $(4)
+	@$(STAMP) $$@ $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.sync.txt $(COMMON) $(4) \
+	    flow/common/floorplan.tcl flow/common/tracks.tcl flow/scripts/scan.tcl flow/constraints/$(1).func.sdc \
+	    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/2_floorplan
+	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 2_floorplan $(OPENROAD) flow/common/floorplan.tcl
+
+$(BUILD)/$(1)/stamps/3_place: FORCE | $(BUILD)/$(1)/2_floorplan.odb $(4)
+	@$(STAMP) $$@ $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/1_synth.sync.txt $(COMMON) $(4) \
+	    flow/common/place.tcl flow/common/image.tcl flow/scripts/scan.tcl flow/constraints/$(1).func.sdc \
+	    flow/$(1)/setup.tcl flow/$(1)/pins.tcl
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/3_place
+	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 3_place $(OPENROAD) flow/common/place.tcl
+
+$(BUILD)/$(1)/stamps/4_cts: FORCE | $(BUILD)/$(1)/3_place.odb $(4)
+	@$(STAMP) $$@ $(BUILD)/$(1)/3_place.odb $(COMMON) $(4) \
+	    flow/common/cts.tcl flow/common/image.tcl flow/scripts/macro_clock.tcl flow/scripts/scan.tcl \
+	    $(BUILD)/$(1)/1_synth.sync.txt flow/constraints/$(1).func.sdc \
+	    flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts
+	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 4_cts $(OPENROAD) flow/common/cts.tcl
+
+$(BUILD)/$(1)/stamps/5_route: FORCE | $(BUILD)/$(1)/4_cts.odb $(4)
+	@$(STAMP) $$@ $(BUILD)/$(1)/4_cts.odb $(COMMON) $(4) \
+	    flow/common/route.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
+	    flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route
+	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_route $(OPENROAD) flow/common/route.tcl
+
+$(BUILD)/$(1)/stamps/6_final: FORCE | $(BUILD)/$(1)/5_route.odb $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds)
+	@$(STAMP) $$@ $(BUILD)/$(1)/5_route.odb $(COMMON) $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds) \
+	    flow/common/finish.tcl flow/common/image.tcl flow/scripts/gds.py flow/constraints/$(1).func.sdc \
+	    flow/$(1)/setup.tcl
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final
+	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 6_final $(OPENROAD) flow/common/finish.tcl
+	$(RUN) $(BUILD)/$(1) 6_gds klayout -b -r flow/scripts/gds.py -rd block=$(1) -rd macros="$(5)" -rd blocks="$(6)" \
+	    -rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$(BUILD)/$(1)/6_final.gds
+endef
+
+$(eval $(call block_flow,duc_lane,lane,$$(LANE_RTL),,RM_IHPSG13_1P_256x32_c2_bm_bist,))
+$(eval $(call block_flow,moira_duc,top,$$(TOP_RTL),$$(LANE_VIEWS),RM_IHPSG13_1P_512x64_c2_bm_bist,duc_lane))
+
+# Abstract and timing views of the lane, one session for each corner
+views-lane: $(LANE_VIEWS)
+$(BUILD)/duc_lane/stamps/views: FORCE | $(BUILD)/duc_lane/$(LANE_VIEWS_FROM).odb
+	@$(STAMP) $@ $(BUILD)/duc_lane/$(LANE_VIEWS_FROM).odb $(COMMON) flow/common/views.tcl \
+	    flow/constraints/duc_lane.func.sdc flow/duc_lane/setup.tcl
+$(BUILD)/duc_lane/views/duc_lane.lef: $(BUILD)/duc_lane/stamps/views
+	BLOCK=duc_lane VIEW=abstract SOURCE=$(LANE_VIEWS_FROM) $(RUN) $(BUILD)/duc_lane views_abstract $(OPENROAD) flow/common/views.tcl
+$(BUILD)/duc_lane/views/duc_lane_%.lib: $(BUILD)/duc_lane/stamps/views
+	BLOCK=duc_lane VIEW=$* SOURCE=$(LANE_VIEWS_FROM) $(RUN) $(BUILD)/duc_lane views_$* $(OPENROAD) flow/common/views.tcl
+
+FORCE:
+
+# Abstract and timing views of the top, for chip integration
+TOP_VIEWS := $(addprefix $(BUILD)/moira_duc/views/,moira_duc.lef moira_duc_slow.lib moira_duc_fast.lib moira_duc_typ.lib)
+.PHONY: views-top views ci signoff
+views-top: $(TOP_VIEWS)
+$(BUILD)/moira_duc/stamps/views: FORCE | $(BUILD)/moira_duc/6_final.odb
+	@$(STAMP) $@ $(BUILD)/moira_duc/6_final.odb $(COMMON) $(LANE_VIEWS) flow/common/views.tcl \
+	    flow/constraints/moira_duc.func.sdc flow/moira_duc/setup.tcl
+$(BUILD)/moira_duc/views/moira_duc.lef: $(BUILD)/moira_duc/stamps/views
+	BLOCK=moira_duc VIEW=abstract SOURCE=6_final $(RUN) $(BUILD)/moira_duc views_abstract $(OPENROAD) flow/common/views.tcl
+$(BUILD)/moira_duc/views/moira_duc_%.lib: $(BUILD)/moira_duc/stamps/views
+	BLOCK=moira_duc VIEW=$* SOURCE=6_final $(RUN) $(BUILD)/moira_duc views_$* $(OPENROAD) flow/common/views.tcl
+views: views-lane views-top
+
+# Checks of every landing, about 20 minutes
+ci:
+	tests/ci.sh
+
+# Every level to GDS, then the sign-off command and the project's own checks
+signoff: lane top views
+	tests/signoff.sh
