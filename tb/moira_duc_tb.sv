@@ -287,7 +287,7 @@ module moira_duc_tb;
       host_word <= host_word + 1;
 
   // ------------------------------------------------------------------
-  // Core helpers
+  // Core domain tasks
   // ------------------------------------------------------------------
 
   task automatic core_wait(input int cycles);

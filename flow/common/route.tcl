@@ -1,0 +1,48 @@
+# Routing stage
+source flow/common/load.tcl
+source flow/common/image.tcl
+source flow/scripts/antenna.tcl
+
+# Read the clock tree at both corners
+read_db $out/4_cts.odb
+read_corners {slow fast}
+set clock_tree_built 1
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+source flow/common/routing.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Make the block's own edits and legalize them
+source flow/$block_name/eco.tcl
+detailed_placement
+check_placement
+
+# Route globally and judge timing there
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+
+# Repair antennas by diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $out/reports/5_1_antenna.rpt
+
+# Fill the rows before detailed routing, without decap cells
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Route in detail
+detailed_route -output_drc $out/reports/5_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+
+# Repair what the detailed routes left to the antenna rules, and route those nets again
+if {[check_antennas -report_file $out/reports/5_route_antenna.rpt] > 0} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_placement
+    detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $out/reports/5_route_antenna.rpt
+}
+
+write_db $out/5_route.odb

@@ -1,0 +1,31 @@
+# Top level settings
+
+set design moira_duc
+set rtl_root [expr {[info exists ::env(RTL_ROOT)] ? $::env(RTL_ROOT) : "rtl"}]
+set rtl_files [lsort [concat [glob -nocomplain $rtl_root/common/*.sv] [glob -nocomplain $rtl_root/top/*.sv] \
+    [glob -nocomplain $rtl_root/lane/*.sv]]]
+set blackboxes {duc_lane}
+
+# The lane's own SRAM is named while its RTL is read for the ports
+set inner_macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set hard_blocks {duc_lane}
+set views_dir build/duc_lane/views
+
+set sdc_func flow/constraints/moira_duc.func.sdc
+set sdc_shift flow/constraints/moira_duc.shift.sdc
+
+set core_width 5040.0
+set core_height 1680.0
+set core_margin 10.0
+
+# Clock domains in chain order; chains 0 to 7 pass through the lanes
+set scan_chains {
+    8 core_clk
+    9 ring_clk
+}
+
+set place_density 0.55
+set min_layer Metal2
+set max_layer Metal5

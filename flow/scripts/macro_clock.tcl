@@ -1,0 +1,117 @@
+# Early clock taps for macros
+
+# Move each macro clock pin to the clock tree node nearest to the wanted arrival, which is the
+# lead ahead of the mean register arrival or of the earliest register that drives the macro,
+# with 0.1 ns counted for every 100 um of distance
+proc schedule_macro_clocks {clock insts pin lead_ns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name pins means
+    set corner [lindex [dict keys $means] 0]
+    set target [expr {[dict get $means $corner] - $lead_ns * 1e-9}]
+    puts [format "clock: %s registers arrive at %.3f ns on average at %s, macros target %.3f ns" \
+        $clock [expr {[dict get $means $corner] * 1e9}] $corner [expr {$target * 1e9}]]
+
+    # collect the tree's buffers with their arrivals
+    set nodes {}
+    foreach inst [$block getInsts] {
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock] || ![macro_clock_free $inst]} {
+            continue
+        }
+        set sta_pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+        if {$sta_pin eq ""} {
+            continue
+        }
+        set arrivals [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
+        if {![dict exists $arrivals $name $corner]} {
+            continue
+        }
+        lappend nodes [list [$output getNet] [dict get $arrivals $name $corner] {*}[$inst getLocation]]
+    }
+
+    foreach inst $insts {
+        set iterm [$inst findITerm $pin]
+        lassign [$inst getLocation] x y
+
+        # lead the earliest register that drives the macro, if it is earlier than the mean
+        set wanted $target
+        foreach input [$inst getITerms] {
+            set net [$input getNet]
+            if {![$input isInputSignal] || $input eq $iterm || $net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set clock_pin [[$driver getInst] findITerm CLK]
+                if {![$driver isOutputSignal] || $clock_pin eq "NULL"} {
+                    continue
+                }
+                set sta_pin [get_pins -quiet "[[$driver getInst] getName]/CLK"]
+                if {$sta_pin eq ""} {
+                    continue
+                }
+                set arrivals [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
+                if {[dict exists $arrivals $name $corner]} {
+                    set wanted [expr {min($wanted, [dict get $arrivals $name $corner] - $lead_ns * 1e-9)}]
+                }
+            }
+        }
+
+        set best ""
+        set best_score 1e9
+        foreach node $nodes {
+            lassign $node net arrival node_x node_y
+            set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+            set score [expr {abs($arrival - $wanted) * 1e9 + $distance / 1000.0}]
+            if {$score < $best_score} {
+                set best_score $score
+                set best $node
+            }
+        }
+        if {$best eq ""} {
+            error "clock: no tree node on $clock for [$inst getName]"
+        }
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        puts [format "clock: %s/%s on %s, arriving at %.3f ns for %.3f ns" [$inst getName] $pin [[lindex $best 0] getName] \
+            [expr {[lindex $best 1] * 1e9}] [expr {$wanted * 1e9}]]
+    }
+}
+
+# True for a buffer or inverter that reaches a clock port through buffers and inverters alone
+proc macro_clock_free {inst} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
