@@ -54,7 +54,7 @@ to a folder outside the checkout before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of sources, bench, coverage and mutants, the latency bench, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks and the four-state check |
+| `make ci` | The test command (19 minutes from a fresh clone, passed on commit `827afee` plus the flow): sign-off of sources, bench, coverage and mutants, the latency bench, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks and the four-state check |
 | `make lane`, `make top` | Each level to GDS and views |
 | `make views` | Abstract and timing views of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks |
