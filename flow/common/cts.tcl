@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 repair_clock_inverters
 set_propagated_clock [all_clocks]
 source flow/$block_name/clock.tcl
+global_connect
 detailed_placement
 
 # Read the constraints again, so that the port budgets follow the tree
@@ -29,6 +30,7 @@ report_clock_latency -clock core_clk > $out/reports/4_cts.latency.rpt
 # Repair setup, then hold with a margin for the routed clock nets
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.1
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -25,7 +25,10 @@ scan_stitch $scan_chains $out/1_synth.sync.txt
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-repair_design
+
+# Aim 30% under the capacitance limits, because routed SRAM output nets come out longer than
+# their placement estimate
+repair_design -cap_margin 30
 global_connect
 puts "placement: after design repair"
 report_wns

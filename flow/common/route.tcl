@@ -21,6 +21,15 @@ check_placement
 # Route globally and judge timing there
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# Repair slew and capacitance on the routed lengths, because nets that detour around the SRAMs
+# are much longer than their placement estimate
+global_route -start_incremental
+repair_design
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
 report_stage 5_1_global_route
 
 # Repair antennas by diodes
@@ -38,9 +47,11 @@ detailed_route -output_drc $out/reports/5_route_drc.rpt \
 
 # Repair what the detailed routes left to the antenna rules, and route those nets again
 if {[check_antennas -report_file $out/reports/5_route_antenna.rpt] > 0} {
+    remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    global_connect
     detailed_placement
+    filler_placement $filler_cells
+    global_connect
     detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
     check_antennas -report_file $out/reports/5_route_antenna.rpt
 }

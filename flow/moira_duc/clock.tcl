@@ -13,3 +13,18 @@ foreach inst [$block getInsts] {
     }
 }
 schedule_macro_clocks core_clk $banks A_CLK 0.8
+
+# Hang the core clock's gates on the register tree, 0.6 ns ahead of its registers, which is about
+# the delay of a gate and its own subtree. On the macro tree their registers came 1.1 ns before the
+# free ones at the fast corner.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set root [[$inst findITerm CLK] getNet]
+    if {[string match *core_clk* [$root getName]] || [string match *u_committed_gate* [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+schedule_macro_clocks core_clk $gates CLK 0.6

@@ -27,3 +27,6 @@ foreach inst [$block getInsts] {
     }
 }
 add_edge_diodes lane_diode $pins
+
+# Give back upright Metal2 capacity, because the banks leave the gather column as the only way north
+set_global_routing_layer_adjustment Metal2 0.50

@@ -85,6 +85,10 @@ foreach row {0 1 2 3} {
     odb::dbBlockage_create $block [expr {round($margin_x * $dbu)}] [expr {round($edge * $dbu)}] \
         [expr {round($bank_right * $dbu)}] [expr {round(($edge + 8.0) * $dbu)}]
 }
+
+# Keep cells 10 um off the array's east side, where a gcell over the banks' edge has no room across
+odb::dbBlockage_create $block [expr {round($bank_right * $dbu)}] [expr {round($margin_y * $dbu)}] \
+    [expr {round(($bank_right + 10.0) * $dbu)}] [expr {round($core_top * $dbu)}]
 for {set index 0} {$index < 3} {incr index} {
     set x [snap [expr {$lane_x + $index * ($lane_width + $lane_gap) + $lane_width}] 0.48]
     set channel [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($lane_y * $dbu)}] \
