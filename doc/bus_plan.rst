@@ -11,27 +11,23 @@ each bus spends against the two latencies.
 Buses
 -----
 
-================ ====== =============================== ======== =============== ================ ======
-Bus              Width  From, to                        Stations Repeaters       Route, layers    Cycles
-================ ====== =============================== ======== =============== ================ ======
-window, lane k   141    launch register, lane input     receiver every 500 um    north channel,   1
-                        register                                                 Metal3 and Metal5
-exchange         16 a   mixer output register, receive  receiver one at each     lane feedthrough 1
-                 lane   registers of the other lanes             partition port  Metal2 to Metal4
-IF out, lane k   16     ``ifout`` register, DAC         receiver every 500 um    north channel,   1
-                        retiming register                                        Metal3 and Metal5
-DAC port         65     DAC retiming register, east     none     port buffer     east margin      0
-                        pins                                                     Metal3
-``lane_ctl``     3      top control register, each      receiver every 500 um    south channel,   1
-                        lane's input register                                    Metal3 and Metal5
-segment read     8 x 64 SRAM, capture register          at pins  none            pin channels     1
-``core_rst_n``   1      top synchronizer, lane reset    one in   every 500 um    south channel    1
-                        stage                           each lane
-``ring_rst_n``   1      top synchronizer, lane reset    one in   every 500 um    south channel    1 ring
-                        stage                           each lane
-ring             9      node to node on ``ring_clk``    one a    at ports        south channel,   1 ring
-                                                        node                     adjacent lanes
-================ ====== =============================== ======== =============== ================ ======
+================ ====== ============================== ============ ========== =============== ======
+Bus              Width  From, to                       Stations     Repeaters  Route, layers   Cycles
+================ ====== ============================== ============ ========== =============== ======
+window, lane k   141    launch register, lane input    receiver     500 um     north, M3 M5    1
+exchange         16     mixer output, other lanes      receiver     at ports   feedthrough     1
+IF out, lane k   16     ``ifout``, DAC register        receiver     500 um     north, M3 M5    1
+DAC port         65     DAC register, east pins        none         port       east margin     0
+``lane_ctl``     3      top register, lane input       receiver     500 um     south, M3 M5    1
+segment read     8x64   SRAM, capture register         at pins      none       pin channels    1
+``core_rst_n``   1      top synchronizer, lane stage   one a lane   500 um     south channel   1
+``ring_rst_n``   1      top synchronizer, lane stage   one a lane   500 um     south channel   1 ring
+ring             9      node to node                   one a node   at ports   south channel   1 ring
+================ ====== ============================== ============ ========== =============== ======
+
+Widths are in bits, and the exchange width is for each lane. Repeaters stand every 500 um along the
+channel buses and at every partition port. The exchange feedthroughs route on Metal2 to Metal4
+inside the lanes.
 
 The window bus carries 140 data bits and ``win_valid``. The exchange slots that pass a lane are wires
 inside it with a buffer at each port and no register, so one partition design carries the
@@ -61,17 +57,17 @@ Partition port budgets
 The budgets are fractions of the core period, counted from the mean clock arrival at the
 registers, so that the partition and the top can be closed apart and joined without a change.
 
-=============================== =========== ================================================
-Port                            Budget      Reason
-=============================== =========== ================================================
-``win_in``, ``win_valid``       input 55%   the top needs 4.77 ns for about 2.6 mm to lane 3
-``ifout``                       output 65%  the top needs 5.64 ns for about 2.7 mm from lane 0
-``lane_ctl``                    input 50%   a 3 mm broadcast in the south channel
-``xchg_*_in`` slot 0, 1, 2      input 21%, 48%, 75%
-``xchg_*_out`` slot 0, 1, 2     output 80%, 53%, 26%
-``ring_in_*``, ``ring_out_*``   40% of the ring period, on ``ring_clk``
-``core_rst_n``, ``ring_rst_n``  input 50% of their clock, recovery and removal
-=============================== =========== ================================================
+============================== ============================================== ==================================================
+Port                           Budget                                         Reason
+============================== ============================================== ==================================================
+``win_in``, ``win_valid``      input 55%                                      the top needs 4.77 ns for about 2.6 mm to lane 3
+``ifout``                      output 65%                                     the top needs 5.64 ns for about 2.7 mm from lane 0
+``lane_ctl``                   input 50%                                      a 3 mm broadcast in the south channel
+``xchg_*_in`` slot 0, 1, 2     input 21%, 48%, 75%
+``xchg_*_out`` slot 0, 1, 2    output 80%, 53%, 26%
+``ring_in_*``, ``ring_out_*``  40% of the ring period, on ``ring_clk``
+``core_rst_n``, ``ring_rst_n`` input 50% of their clock, recovery and removal
+============================== ============================================== ==================================================
 
 The exchange budgets follow one sample from lane 0 to lane 3, the longest case. It leaves its
 register and port within A = 1.7 ns, crosses a channel in C = 0.15 ns, passes each partition in
@@ -82,16 +78,16 @@ receiver has 8.68 - 0.26 - (A + 2F + 3C) = 1.8 ns for slot 2, more than B.
 Latency count
 -------------
 
-=============================== ========================== =========================
-Stage                           SRAM read to DAC port      Trigger to NCO apply
-=============================== ========================== =========================
-top stages                      2 (e1, e2)                 1 (``lane_ctl``, t0+1)
-window or ``lane_ctl`` bus      1 (e3)                     1 (lane input, t0+2)
-lane stages                     15 (e4 to e14, e16 to e19) 1 (NCO phase, t0+3)
-exchange bus                    1 (e15)
-IF bus to the DAC register      1 (e20)
-total                           20 of 30                   3 of 5
-=============================== ========================== =========================
+========================== ============================================== ======================
+Stage                      SRAM read to DAC port                          Trigger to NCO apply
+========================== ============================================== ======================
+top stages                 2 (e1, e2)                                     1 (``lane_ctl``, t0+1)
+window or ``lane_ctl`` bus 1 (e3)                                         1 (lane input, t0+2)
+lane stages                15 (e4 to e14, e16 to e19) 1 (NCO phase, t0+3)
+exchange bus               1 (e15)
+IF bus to the DAC register 1 (e20)
+total                      20 of 30                                       3 of 5
+========================== ============================================== ======================
 
 The three buses of the data path take 3 of the 20 cycles. The trigger path takes the pin register,
 the ``lane_ctl`` register in the top, the lane's input register and the NCO phase register, so the

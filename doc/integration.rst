@@ -11,16 +11,19 @@ Views
 ``make views`` builds the hand-off views of both levels under ``build/``. Nothing in this list is
 committed, because every file is rebuilt from the RTL and the flow scripts.
 
-=========================== ============================================ ================================
-View                        Top                                          Partition
-=========================== ============================================ ================================
-Layout                      ``moira_duc/6_final.gds``                    ``duc_lane/6_final.gds``
-Abstract                    ``moira_duc/views/moira_duc.lef``            ``duc_lane/views/duc_lane.lef``
-Timing, slow, typical, fast ``moira_duc/views/moira_duc_{slow,typ,fast}.lib``  ``duc_lane/views/duc_lane_{slow,typ,fast}.lib``
-Netlist                     ``moira_duc/6_final.v``                      ``duc_lane/6_final.v``
-Parasitics                  ``moira_duc/6_final.spef``                   ``duc_lane/6_final.spef``
-Constraints                 ``flow/constraints/moira_duc.{func,shift}.sdc`` ``flow/constraints/duc_lane.{func,shift}.sdc``
-=========================== ============================================ ================================
+================== ========================================== ==========================================
+View               Top                                        Partition
+================== ========================================== ==========================================
+Layout             ``moira_duc/6_final.gds``                  ``duc_lane/6_final.gds``
+Abstract           ``moira_duc/views/moira_duc.lef``          ``duc_lane/views/duc_lane.lef``
+Timing             ``moira_duc/views/moira_duc_CORNER.lib``   ``duc_lane/views/duc_lane_CORNER.lib``
+Netlist            ``moira_duc/6_final.v``                    ``duc_lane/6_final.v``
+Parasitics         ``moira_duc/6_final.spef``                 ``duc_lane/6_final.spef``
+Constraints        ``flow/constraints/moira_duc.MODE.sdc``    ``flow/constraints/duc_lane.MODE.sdc``
+================== ========================================== ==========================================
+
+CORNER is ``slow``, ``typ`` or ``fast``, and MODE is ``func`` or ``shift``. The top's views are not
+built yet, because the top has not been routed.
 
 Each timing view is written in a session with one corner loaded. With several corners loaded, the
 fast view would get the slow clock-to-output and hide hold misses above it.

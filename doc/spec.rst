@@ -13,18 +13,18 @@ buses are in the bus plan.
 Names
 -----
 
-======================== ==========================================================
-Item                     Name
-======================== ==========================================================
-Top level                ``moira_duc``
-Partition                ``duc_lane``, instances ``u_lane0`` to ``u_lane3`` from west to east
-Clocks                   ``core_clk`` (8.680 ns), ``ring_clk`` (50 ns, asynchronous)
-Modes                    ``func``, and ``shift`` with both clocks at 50 ns
-Resets                   ``core_rst_n``, ``ring_rst_n``, active low, asserted asynchronously
-Sizing parameter         ``EQ_TAPS`` (odd, 3 to 7), set to 3 (see Sizing)
-Segment SRAM             ``RM_IHPSG13_1P_512x64_c2_bm_bist``, eight in the top
-NCO SRAM                 ``RM_IHPSG13_1P_256x32_c2_bm_bist``, one in each lane
-======================== ==========================================================
+================ ====================================================================
+Item             Name
+================ ====================================================================
+Top level        ``moira_duc``
+Partition        ``duc_lane``, instances ``u_lane0`` to ``u_lane3`` from west to east
+Clocks           ``core_clk`` (8.680 ns), ``ring_clk`` (50 ns, asynchronous)
+Modes            ``func``, and ``shift`` with both clocks at 50 ns
+Resets           ``core_rst_n``, ``ring_rst_n``, active low, asserted asynchronously
+Sizing parameter ``EQ_TAPS`` (odd, 3 to 7), set to 3 (see Sizing)
+Segment SRAM     ``RM_IHPSG13_1P_512x64_c2_bm_bist``, eight in the top
+NCO SRAM         ``RM_IHPSG13_1P_256x32_c2_bm_bist``, one in each lane
+================ ====================================================================
 
 A hardened block is instantiated without parameter overrides, so every position-dependent choice
 inside ``duc_lane`` is made from its ``lane_id[1:0]`` port, which the top ties to the lane index.
@@ -55,27 +55,27 @@ Pipeline
 All four lanes run in lockstep. The edges of ``core_clk`` are numbered from the edge at which the
 segment banks sample a read (e0). Each row gives the edge at which the stage's register is loaded.
 
-===== ====================================================== =========
-Edge  Stage                                                  Level
-===== ====================================================== =========
-e-3   resampler position register, availability check       top
-e-2   lane positions, window start word and offsets          top
-e-1   bank control registers (address, enables, write data)  top
-e0    segment SRAM read                                      top
-e1    read data captured at the SRAM pins                    top
-e2    bank rotation, window selection, window launch         top
-e3    window bus, lane input register                        bus
-e4    Farrow coefficient sums                                lane
-e5-e10 Farrow Horner steps, two edges for each of three      lane
-e11   Farrow rounding and saturation                         lane
-e12-e14 mixer, two edges of products and one of difference   lane
-e15   exchange bus, receive registers                        bus
-e16   wait for the next cycle's samples                      lane
-e17   equalizer pre-add                                      lane
-e18   equalizer products                                     lane
-e19   equalizer sum and rounding, ``ifout`` register         lane
-e20   IF bus, DAC retiming register on ``dac_data``          bus
-===== ====================================================== =========
+======= ===================================================== =====
+Edge    Stage                                                 Level
+======= ===================================================== =====
+e-3     resampler position register, availability check       top
+e-2     lane positions, window start word and offsets         top
+e-1     bank control registers (address, enables, write data) top
+e0      segment SRAM read                                     top
+e1      read data captured at the SRAM pins                   top
+e2      bank rotation, window selection, window launch        top
+e3      window bus, lane input register                       bus
+e4      Farrow coefficient sums                               lane
+e5-e10  Farrow Horner steps, two edges for each of three      lane
+e11     Farrow rounding and saturation                        lane
+e12-e14 mixer, two edges of products and one of difference    lane
+e15     exchange bus, receive registers                       bus
+e16     wait for the next cycle's samples                     lane
+e17     equalizer pre-add                                     lane
+e18     equalizer products                                    lane
+e19     equalizer sum and rounding, ``ifout`` register        lane
+e20     IF bus, DAC retiming register on ``dac_data``         bus
+======= ===================================================== =====
 
 The NCO runs beside the Farrow interpolator. Its phase register is loaded at e3, at the same edge as
 the window, and its table read and quadrant mapping are delayed so that the mixer multiplies the
@@ -215,13 +215,13 @@ A frequency hop is a commit of new NCO values followed by a trigger with only TR
 The top broadcasts ``lane_ctl[2:0]`` from a register to every lane. Each lane captures it in an
 input register of the same depth.
 
-====== ========= ==============================================================================
-Bit    Name      Meaning
-====== ========= ==============================================================================
-0      commit    one cycle: copy the transfer registers to the committed set
-1      apply     one cycle: load the NCO phase and increment
-2      active    playback runs, or a valid window is still in the pipeline up to the DAC register
-====== ========= ==============================================================================
+=== ====== ================================================================================
+Bit Name   Meaning
+=== ====== ================================================================================
+0   commit one cycle: copy the transfer registers to the committed set
+1   apply  one cycle: load the NCO phase and increment
+2   active playback runs, or a valid window is still in the pipeline up to the DAC register
+=== ====== ================================================================================
 
 Lane data path
 --------------
@@ -255,14 +255,14 @@ the table value addressed by phi in the same cycle.
 The table holds one quarter wave. The address is phi[29:22] and the quadrant is phi[31:30]. With C
 and S the cosine and sine of the addressed word:
 
-======== ========== ==========
-Quadrant cos        sin
-======== ========== ==========
-0        C          S
-1        -S         C
-2        -C         -S
-3        S          -C
-======== ========== ==========
+============ == ===
+Quadrant cos    sin
+============ == ===
+0            C  S
+1            -S C
+2            -C -S
+3            S  -C
+============ == ===
 
 Negation is saturating, so -(-32768) gives 32767. The table is not initialized at reset. The host
 loads it over the register ring while playback is stopped.
@@ -357,18 +357,18 @@ the NCO table) has a synchronous reset from the synchronized core reset, and the
 registers have no reset. An asynchronous assertion close to a clock edge therefore cannot change an
 SRAM input inside the macro's hold window.
 
-===================== ====================================================================
-Reset alone           Effect
-===================== ====================================================================
-``core_rst_n``        Stops playback, clears the data path, the NCO, the committed registers,
-                      STATUS.UNDERFLOW and the core side of every handshake, and flushes the
-                      ingress. ``iq_ready`` is 0. Staging registers, transfer registers and the
-                      NCO tables keep their contents. A request that is still high when the core
-                      leaves reset is served again with the same transfer data.
-``ring_rst_n``        Clears the ring pipeline, the staging registers and the ring side of every
-                      handshake. A frame in flight is lost. Playback, committed registers and
-                      the NCO tables are not affected.
-===================== ====================================================================
+============== ==========================================================================
+Reset alone    Effect
+============== ==========================================================================
+``core_rst_n`` Stops playback, clears the data path, the NCO, the committed registers,
+               STATUS.UNDERFLOW and the core side of every handshake, and flushes the
+               ingress. ``iq_ready`` is 0. Staging registers, transfer registers and the
+               NCO tables keep their contents. A request that is still high when the core
+               leaves reset is served again with the same transfer data.
+``ring_rst_n`` Clears the ring pipeline, the staging registers and the ring side of every
+               handshake. A frame in flight is lost. Playback, committed registers and
+               the NCO tables are not affected.
+============== ==========================================================================
 
 Minimum lengths: ``core_rst_n`` must be low for at least 4 core cycles, and ``ring_rst_n`` for at
 least 8 ring cycles (400 ns). The ring reset length covers the core side of a handshake, which drops
@@ -395,20 +395,24 @@ driven by ``scan_en``.
 Floorplan
 ---------
 
-Each lane partition has a core of about 720 by 1,090 um (1:1.5, width to height) at 52% starting
-utilization, counted as standard cells plus the NCO SRAM over the core area. The window enters and
+Each lane partition has a core of 705.12 by 1,058.40 um (1:1.5, width to height) at 52% starting
+utilization, counted as standard cells plus the NCO SRAM over the core area. The flow derives it
+from the synthesized area: (338,447 um2 of cells + 49,488 um2 of SRAM) / 0.52 = 746,030 um2, and a
+width of sqrt(746,030 / 1.5) = 705.12 um on the site grid. The window enters and
 the IF leaves at the north edge. The exchange pins of each slot stand at the same height on the west
 and east edges, so the top joins neighbours with straight wires across the channel. The NCO macro
 sits against the south edge with its pins facing the mixer. Clock, reset, ring, ``lane_ctl`` and
 scan pins are on the south edge. The partition routes signals on Metal1 to Metal5 and has its grid
 on Metal5 and TopMetal1, with supply pins on TopMetal1.
 
-The top core is about 4,750 by 1,580 um (3:1). The segment SRAMs stand along the west edge as an
-array of two columns by four rows, 1,569 um wide, with each pair of facing rows sharing one pin
-channel that holds the capture and control registers. The gather and launch registers fill a column
-between the array and ``u_lane0``, and the IQ ingress sits at the west edge next to its pins. The
+The top core is 5,040 by 1,678 um (3:1). The segment SRAMs stand along the west edge as an array
+of two columns by four rows, 1,569 um wide, with each pair of facing rows sharing one pin channel of
+456 um that holds the capture and control registers. The two middle rows stand back to back. The
+gather and launch registers fill a column of 502 um between the array and ``u_lane0``. The banks
+block both vertical routing layers, so every signal between the pin channels and the gather logic
+turns in that column, and its width is set by those roughly 1,000 signals rather than by its cells, and the IQ ingress sits at the west edge next to its pins. The
 partitions are placed in R0 in a row with channels of at most 30 um, and no top net crosses a
-partition. A north channel of about 400 um above the row carries the window and IF buses with their
+partition. A north channel of about 550 um above the row carries the window and IF buses with their
 repeaters and the top's control logic. A south channel of about 50 um carries clocks, resets,
 ``lane_ctl``, the ring and scan. The DAC retiming register sits at the east edge. The top routes
 signals on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
@@ -421,16 +425,16 @@ and ties not counted) gave these logic cell counts. ``EQ_TAPS`` is set to 3, the
 nearest the planned 18,000 cells a lane. The lane keeps the symmetric structure, so 5 or 7 taps
 need only the parameter and a new run.
 
-=================== ============ ============ =========
-Level               EQ_TAPS = 3  EQ_TAPS = 5  Planned
-=================== ============ ============ =========
-``duc_lane``        22,644       24,891       18,000
-``moira_duc`` own   about 14,500              13,000
-=================== ============ ============ =========
+================= ============ =========== =======
+Level             EQ_TAPS = 3  EQ_TAPS = 5 Planned
+================= ============ =========== =======
+``duc_lane``      22,644       24,891      18,000
+``moira_duc`` own 18,058       not run     13,000
+================= ============ =========== =======
 
 The lane is larger than planned because each of the six Horner multipliers and the two mixer
 multipliers is built with two registered partial products, so that every stage meets the slow
-corner. The top's own logic figure comes from a synthesis with the lanes as black boxes.
+corner. The top's own figure comes from the flow's synthesis of the top with the lanes as black boxes.
 
 Power
 -----

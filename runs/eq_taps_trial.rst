@@ -17,6 +17,5 @@ dominate. Each Farrow component has about 6,300 cells and the mixer about 3,750,
 multiply is split into two registered partial products to meet the slow corner. A run with 7 taps
 was not made, since 5 was already further from the plan than 3.
 
-The top's own logic, synthesized with the lanes as black boxes, has about 14,500 cells against the
-planned 13,000. That figure was read from a synthesis of the RTL before the lane was finished and
-was not repeated.
+The top's own logic, synthesized by the flow with the lanes as black boxes, has 18,058 logic cells
+against the planned 13,000, with 3,533 flip-flops. ``EQ_TAPS`` does not change it.

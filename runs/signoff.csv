@@ -1,0 +1,15 @@
+name,figure,value
+duc_lane,bench_dac_samples_per_cycle,4
+duc_lane,cell_area_um2,387300
+duc_lane,core_area_um2,746299
+duc_lane,die_area_um2,767266
+duc_lane,excepted_endpoints,816
+duc_lane,exceptions,16
+duc_lane,hold_slack_ns,0.054121
+duc_lane,max_delays_ns,58.68
+duc_lane,period_ns,8.68
+duc_lane,power_mw,22.6864
+duc_lane,setup_slack_ns,0.423102
+duc_lane,synth_cells,28616
+duc_lane,timed_endpoints,12896
+duc_lane,wire_length_um,833105
