@@ -37,4 +37,4 @@ against the macro's 64 fF limit at the slow corner, because their capture regist
 far from the pins. The table data crossing was listed as qualified, but its register samples every
 cycle and only the write enable follows the synchronizer, so it is now listed as held data.
 
-.. image:: images/duc_lane_route2.png
+.. image:: images/duc_lane_route3.png

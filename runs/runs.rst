@@ -1,22 +1,16 @@
 Moira-DUC runs
-==============
-
-Each row is one run of the flow that decided something. Slack figures are the sign-off command's,
-at the slow corner for setup and the worst corner for hold, in the ``func`` mode, unless the row
-says otherwise. Figures that rest on the SRAMs' Liberty views are estimates in the sense of the
-specification, because the kit ships those views without a silicon correlation.
-
-========================= ============= ==================================== ====== ====== =========== === ===============
-Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow                           DRC Cell area (um2)
-========================= ============= ==================================== ====== ====== =========== === ===============
-``eq_taps`` trial         synthesis     n/a                                  n/a    n/a    n/a         n/a see record
-``duc_lane`` route 1      GDS, sign-off +0.441                               0      -0.019 not printed 0   385,103
-``duc_lane`` route 2      GDS, sign-off +0.422                               0      +0.053 not printed 0   387,149
-``moira_duc`` floorplan 1 global route  +0.08                                0      -0.21  4,778       n/a n/a
-``moira_duc`` floorplan 2 global route  -8.18                                -294.6 +0.08  0           n/a n/a
-========================= ============= ==================================== ====== ====== =========== === ===============
+========================= ============= ======== ======== ========= =========== === ===============
+Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    DRC Cell area (um2)
+========================= ============= ======== ======== ========= =========== === ===============
+``eq_taps`` trial         synthesis     n/a      n/a      n/a       n/a         n/a see record
+``duc_lane`` route 1      GDS, sign-off +0.441   0        -0.019    not printed 0   385,103
+``duc_lane`` route 2      GDS, sign-off +0.422   0        +0.053    not printed 0   387,149
+``duc_lane`` route 3      SIGNOFF PASS  +0.423   0        +0.054    not printed 0   387,300
+``moira_duc`` floorplan 1 global route  +0.08    0        -0.21     4,778       n/a n/a
+``moira_duc`` floorplan 2 global route  -8.18    -294.6   +0.08     0           n/a n/a
+========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except the WNS and TNS of floorplan 2,
 which are read at global route.
 
-Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``moira_duc_route.rst``.
+Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``.

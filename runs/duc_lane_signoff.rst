@@ -1,0 +1,35 @@
+Sign-off of the lane partition
+==============================
+
+Route 3 of ``duc_lane`` reran the lane from placement with a 30% capacitance margin in the design
+repair and a supply connection after every cell insertion. The two NCO SRAM outputs that drove
+70.8 fF and 65.6 fF in route 2 now drive at most 40 fF. The table data crossing was relisted as
+held data. ``signoff run signoff/duc_lane.toml --record`` then gave::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: ... setup_slack_ns=0.4231 hold_slack_ns=0.054121 ...
+    SIGNOFF PASS duc_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+============================== ========= =========
+Figure                         Route 2   Route 3
+============================== ========= =========
+setup slack, slow (ns)         +0.422    +0.423
+hold slack, worst (ns)         +0.053    +0.054
+worst NCO SRAM output load     70.8 fF   40 fF
+checks passed                  26        28
+============================== ========= =========
+
+The command's notes say what it left out. Equivalence and the RTL comparison hold ``scan_en`` at 0
+and do not compare the scan outputs, which the scan shift simulation covers. 383 of 6,730 compare
+points of the RTL comparison rest on random cycles rather than a proof. The IR drop of 0.12% is
+static, with ideal supplies on the TopMetal1 pins, so the top's grid adds to it. DRC treats the SRAM
+as a black box and did not check density. Three crossings (``tbl_data``, the commit transfer
+register and ``lane_id``) are taken on their written reasons. The SRAM timing comes from the kit's
+Liberty views, so the slack figures are estimates in the sense of the specification.
+
+.. image:: images/duc_lane_route3.png

@@ -7,44 +7,52 @@ rational ratio from 2 to 64, mixes them to a real IF and equalizes the result, a
 segment memory, the resampler, the register ring and four copies of one hardened lane partition,
 `duc_lane`, each with a Farrow interpolator, an NCO with its own SRAM table, a mixer and an equalizer.
 
-![The lane partition after routing](runs/images/duc_lane_route2.png)
+![The lane partition after routing](runs/images/duc_lane_route3.png)
 
-The design is not signed off. The partition's sign-off run passes every check but two, and the top
-has not been routed yet. What is closed and what is open is listed below.
+The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has passed
+global routing without overflow but has not been detail-routed, so it has no sign-off run and no
+flat timing yet. What is closed and what is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `827afee` and the runs named in the table. Figures that rest on the SRAMs'
-Liberty views are estimates, because the kit's SRAM views are not correlated to silicon.
+Figures come from the runs named in the table, on the RTL and flow of commit `3e11cc5`. Figures that rest on the SRAMs' Liberty views are estimates, because the kit's SRAM views
+are not correlated to silicon.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
-| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane | `tests/latency`, RTL |
-| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane | `tests/latency`, RTL |
-| Lane setup slack, slow corner with 5% OCV | at least 0 | +0.422 ns (estimate) | lane route 2 sign-off |
-| Lane hold slack, slow and fast corners | at least 0 | +0.053 ns (estimate) | lane route 2 sign-off |
-| Lane static IR drop | 2.0% | 0.12% | lane route 2 sign-off |
+| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane (RTL) | `tests/latency/run_latency.sh` |
+| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane (RTL) | `tests/latency/run_latency.sh` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/duc_lane_signoff.rst` |
+| Lane setup slack, slow corner with 5% OCV | at least 0 | +0.423 ns (estimate) | lane route 3 |
+| Lane hold slack, every corner | at least 0 | +0.054 ns (estimate) | lane route 3 |
+| Lane static IR drop | 2.0% | 0.12%, ideal supplies at its pins | lane route 3 |
 | Lane outline | 1:1.5 at 52% starting utilization | 705.12 x 1058.40 um, 52.4% | lane floorplan |
-| Lane DRC and LVS | clean | 0 violations, LVS match | lane route 2 sign-off |
+| Lane DRC and LVS | clean | 0 violations, LVS match | lane route 3 |
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
-| Top outline | about 3:1 | 4750 x 1580 um core | top floorplan |
-| Top setup and hold, flat | at least 0 at both corners | not measured, the top is not routed | |
+| Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
+| Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
+| Top global route | no overflow | 0 overflow | `runs/moira_duc_route.rst` |
+| Top setup and hold, flat, both corners | at least 0 | not measured, the top is not routed | |
 | Top static IR drop | 1.0% | not measured | |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100% and 100% | lane route 2 sign-off |
+| Scan chains | every flip-flop on a chain, shifting | all ten chains shift (top placed, lanes routed) | `tests/scan/run.sh` |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% | lane route 3 |
 
 ## Closed and open
 
 Closed: the specification, the reference model and a bench of twelve runs that all pass on the RTL;
-the partition from RTL to GDS with setup, hold, DRC, LVS, antennas, equivalence, gate-level
-simulation, power and IR drop passing sign-off; the scan shift simulation and the four-state reset
-check on the lane's netlists.
+the lane partition from RTL to GDS with SIGNOFF PASS; the scan shift simulation of both levels, the
+four-state reset check and the floorplan check; CI (`make ci`), which passed from a fresh clone in
+19 minutes.
 
-Open, each with its figure in `signoff/pending`: the top's global route, which overflows in the
-SRAM array's pin channels; the top's hold after the clock tree; two NCO SRAM outputs at 70.8 fF
-against their 64 fF limit; the sign-off record; flat timing, which needs the routed top; and the
-latencies measured on the final netlists.
+Open, each with its figure in `signoff/pending`: the top's detailed routing, which the repair after
+global routing blocks because nets from the pin channels go round the SRAM rows (setup reads
+-8.18 ns there); an SRAM clock slew and an SRAM output load at the top's clock tree stage; every
+layout, timing and deck check of the top; flat timing across both levels; and the latencies on
+the final netlists. RTL freeze is not declared, because the top has not been through its first
+full pass. `make top` will sit in the post-route repair until the next floorplan step (placement
+regions for each bank's registers) lands.
 
 ## Using the repository
 
@@ -54,7 +62,7 @@ to a folder outside the checkout before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (19 minutes from a fresh clone, passed on commit `827afee` plus the flow): sign-off of sources, bench, coverage and mutants, the latency bench, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks and the four-state check |
+| `make ci` | The test command, run by `.ci/run` (19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks and the four-state check |
 | `make lane`, `make top` | Each level to GDS and views |
 | `make views` | Abstract and timing views of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks |
@@ -69,7 +77,9 @@ bus plan (`bus_plan.rst`), the design review (`design_review.rst`) and the integ
 - Mutant 5 of the top's draw, `u_lane1.u_exchange.east_e15` never reset, cannot be seen at the
   ports. The register is reloaded at every edge and every legal reset clears its source, so it
   survives.
-- Several mutants of the lane's draw in the ring frame decoder survive (`ring_frame.sv`, the byte
-  counter and the frame strobe). The bars are met, and no better test was written for them.
+- Several mutants of the lane's draw survive: `ring_frame.sv` (byte counter never reset, frame
+  strobe stuck, the node compare of a commit frame), `u_mixer.sine_low_e12` and
+  `u_farrow.u_quadrature.a2_e4` never reset, and the first stage of the CORE_READY synchronizer
+  never reset. The bars are met, and no better test was written for them yet.
 - The bench's runs use fixed seeds.
 - The output load of 10 fF on every port is not derived from a chip context.
