@@ -437,11 +437,12 @@ module moira_duc_tb;
   // Access one register and check the status byte
   task automatic ring_access(input bit write, input int node, input logic [7:0] address,
                              input logic [31:0] data, input logic [7:0] expect_status,
-                             output logic [31:0] value, output logic [7:0] status);
+                             output logic [31:0] value, output logic [7:0] status,
+                             input logic [7:0] b6 = 8'h00);
     logic [55:0] frame;
     int length;
     bit ok;
-    ring_send(header(write, node), address, data, 0, 1);
+    ring_send(header(write, node), address, data, 0, 1, b6);
     ring_receive(frame, length, ok);
     check(ok, $sformatf("frame to node %0d address %h came back", node, address));
     value = frame[47:16];
@@ -1551,9 +1552,13 @@ module moira_duc_tb;
   endtask
 
   task automatic test_reset_first();
+    logic [55:0] frame;
+    int length;
+    bit ok;
     logic [31:0] value;
     logic [7:0] status;
     longint release_edge;
+    longint trigger_edge;
     longint first;
     int gaps;
     power_up();
@@ -1597,6 +1602,22 @@ module moira_duc_tb;
     ring_access(1'b0, NODE_TOP, TOP_STATUS, 32'h0, ST_ACK, value, status);
     check(value == 32'h0000_0002, $sformatf("STATUS once CORE_READY is synchronized %h", value));
     reg_expect(4, LANE_STATUS, 32'h0000_0002);
+
+    // read lane 0 at the first chance, while its CORE_READY synchronizer still refills
+    ring_reset(8);
+    @(negedge ring_clk);
+    ring_access(1'b0, 1, LANE_STATUS, 32'h0, ST_ACK, value, status);
+    check(value == 32'h0000_0000, $sformatf("lane 0 STATUS in the first ring cycle after the ring reset %h", value));
+    reg_expect(1, LANE_STATUS, 32'h0000_0002);
+
+    // Start a frame one ring edge early. B0 is lost, and the six bytes that the ring takes look
+    // like a write to lane 0 NCO_PHASE without a status byte, so no node may write or set ACK.
+    ring_reset(8);
+    ring_send(header(1'b0, NODE_TOP), 8'h90, 32'h5A3C_9600, 0, 1);
+    ring_receive(frame, length, ok);
+    check(ok && length == 6 && frame[47:0] == 48'h005A_3C96_0090,
+          $sformatf("the rest of an early frame passes unchanged (%0d bytes, %h)", length, frame[47:0]));
+    reg_expect(1, LANE_NCO_PHASE, 32'h0);
 
     // both resets together, then a trigger and a commit at the first chance
     fork
@@ -1644,7 +1665,33 @@ module moira_duc_tb;
     check(value[1] == 1'b1, "CORE_READY reads 1 after the core reset");
     for (int k = 1; k <= 4; k++)
       reg_expect(k, LANE_STATUS, 32'h0000_0002);
-    finish_run(40, 250);
+
+    // A commit taken just before a core reset is served after it with the values of its own frame.
+    // A lane write with GO set in B6 passes the lanes meanwhile, and must not reload a transfer register.
+    set_equalizer(NODE_ALL, 9000, 3500, -1200);
+    fork
+      ring_send(header(1'b1, NODE_TOP), TOP_COMMIT, COMMIT_DATA, 0, 1);
+      begin
+        ring_wait(8);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+      end
+    join
+    ring_receive(frame, length, ok);
+    check(ok && frame[55:48] == (ST_ACK | ST_GO), $sformatf("commit accepted before the core reset (%h)", frame[55:48]));
+    set_equalizer(1, 16384, 0, 0);
+    ring_access(1'b1, 1, LANE_NCO_INCR, 32'h0, ST_ACK | ST_GO, value, status, ST_GO);
+    reg_read(NODE_TOP, TOP_STATUS, value);
+    check(value[1:0] == 2'b01, $sformatf("the commit waits for the end of the core reset (STATUS %h)", value));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_commit_idle();
+    pulse_trigger(trigger_edge);
+    wait_frame(200, first);
+    check(first == trigger_edge + 24, $sformatf("output at %0d after the trigger at edge %0d", first, trigger_edge));
+    count_gaps(300, gaps);
+    check(gaps == 0, "loop playback with the coefficients committed before the core reset");
+    finish_run(50, 550);
   endtask
 
   // ------------------------------------------------------------------

@@ -4,10 +4,16 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # The target is rtl (the default) or model, which puts the reference model in place of the design
-# to check the bench itself. Test names may follow.
+# to check the bench itself. Test names may follow. RTL_DIR points the rtl target at another copy of
+# the RTL, and the bench is then built next to that copy.
 target=${1:-rtl}
 shift || true
-out=build/bench/$target
+rtl_dir=${RTL_DIR:-rtl}
+base=build/bench
+if [ -n "${RTL_DIR:-}" ]; then
+  base=$(dirname "$RTL_DIR")/bench
+fi
+out=$base/$target
 mkdir -p "$out"
 
 runs=(
@@ -37,18 +43,22 @@ model_files=(model/duc_model_pkg.sv model/duc_model.sv)
 
 # check the model arithmetic against the Python formulas
 echo "== model arithmetic"
-mkdir -p build/bench/arith
-python3 tests/cases/model_arith.py 1 > build/bench/arith/vectors.txt
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir build/bench/arith/obj \
+mkdir -p "$base/arith"
+python3 tests/cases/model_arith.py 1 > "$base/arith/vectors.txt"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir "$base/arith/obj" \
   --top-module model_arith_tb "${model_files[@]}" tests/cases/model_arith_tb.sv -o arith_sim \
-  > build/bench/arith/build.log 2>&1
-build/bench/arith/obj/arith_sim +vectors=build/bench/arith/vectors.txt | grep '^ARITH' | tee build/bench/arith/run.log
-grep -q '^ARITH PASS' build/bench/arith/run.log
+  > "$base/arith/build.log" 2>&1
+"$base/arith/obj/arith_sim" +vectors="$base/arith/vectors.txt" | grep '^ARITH' | tee "$base/arith/run.log"
+grep -q '^ARITH PASS' "$base/arith/run.log"
 
 # collect the design
 case $target in
   rtl)
-    design_files=($(ls rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv | sort))
+    if [ ! -d "$rtl_dir/lane" ]; then
+      echo "no RTL in $rtl_dir"
+      exit 2
+    fi
+    design_files=($(ls "$rtl_dir"/common/*.sv "$rtl_dir"/lane/*.sv "$rtl_dir"/top/*.sv | sort))
     design_files+=("$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
                    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
     ;;
