@@ -14,11 +14,11 @@ Buses
 ================ ====== ============================== ============ ========== =============== ======
 Bus              Width  From, to                       Stations     Repeaters  Route, layers   Cycles
 ================ ====== ============================== ============ ========== =============== ======
-window, lane k   141    launch register, lane input    receiver     500 um     north, M3 M5    1
+window, lane k   141    launch register, lane input    receiver     500 um     north, M2-M5    1
 exchange         16     mixer output, other lanes      receiver     at ports   feedthrough     1
-IF out, lane k   16     ``ifout``, DAC register        receiver     500 um     north, M3 M5    1
+IF out, lane k   16     ``ifout``, DAC register        receiver     500 um     north, M2-M5    1
 DAC port         65     DAC register, east pins        none         port       east margin     0
-``lane_ctl``     3      top register, lane input       receiver     500 um     south, M3 M5    1
+``lane_ctl``     3      top register, lane input       receiver     500 um     south, M2-M5    1
 segment read     8x64   SRAM, capture register         at pins      none       pin channels    1
 ``core_rst_n``   1      top synchronizer, lane stage   one a lane   500 um     south channel   1
 ``ring_rst_n``   1      top synchronizer, lane stage   one a lane   500 um     south channel   1 ring
@@ -26,12 +26,18 @@ ring             9      node to node                   one a node   at ports   s
 ================ ====== ============================== ============ ========== =============== ======
 
 Widths are in bits, and the exchange width is for each lane. Repeaters stand every 500 um along the
-channel buses and at every partition port. The exchange feedthroughs route on Metal2 to Metal4
-inside the lanes.
+channel buses and at every partition port. The channel buses run east and west on Metal3 and
+Metal5 and turn on Metal2 and Metal4, since the lanes' north and south pins are on Metal4. The
+exchange feedthroughs route on Metal2 to Metal5 inside the lanes.
 
 The window bus carries 140 data bits and ``win_valid``. The exchange slots that pass a lane are wires
 inside it with a buffer at each port and no register, so one partition design carries the
 feedthroughs for every position. The top ties the exchange inputs that no lane drives to zero.
+
+In the routed lane, the slot 1 feedthroughs (``xchg_w_in[31:16]`` to ``xchg_e_out[47:32]`` and the
+reverse) have no buffer at their ports, because the flow's port buffering skips a net that joins an
+input port straight to an output port. Each is a wire of about 720 um with one hold delay cell. The
+bus plan check (``tests/busplan/check_bus_plan.tcl``) reports them, and they are listed as open.
 
 Repeater spacing
 ----------------
