@@ -410,12 +410,28 @@ of two columns by four rows, 1,569 um wide, with each pair of facing rows sharin
 456 um that holds the capture and control registers. The two middle rows stand back to back. The
 gather and launch registers fill a column of 502 um between the array and ``u_lane0``. The banks
 block both vertical routing layers, so every signal between the pin channels and the gather logic
-turns in that column, and its width is set by those roughly 1,000 signals rather than by its cells, and the IQ ingress sits at the west edge next to its pins. The
-partitions are placed in R0 in a row with channels of at most 30 um, and no top net crosses a
-partition. A north channel of about 550 um above the row carries the window and IF buses with their
-repeaters and the top's control logic. A south channel of about 50 um carries clocks, resets,
-``lane_ctl``, the ring and scan. The DAC retiming register sits at the east edge. The top routes
-signals on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
+turns in that column, and its width is set by those roughly 1,000 signals rather than by its cells.
+
+Placement cannot see that a net between the two pin channels must go round a bank row, so the
+floorplan fixes the registers that decide those nets before global placement and frees them after
+it:
+
+* every register on a bank pin (address, control, write data and capture) stands in the four rows
+  in front of its pin, the holding register that feeds a write data register in the next two rows,
+  and the holding registers' clock gate with its row registers in the two rows after that;
+* the other segment registers (IQ ingress, resampler and the bank selection) stand in a band of the
+  gather column at the height of the back-to-back bank rows, from where their nets reach both pin
+  channels through the column;
+* the window launch registers stand in the column's north-east corner, where the window buses
+  enter the north channel;
+* the DAC retiming registers stand at the east edge, each in the row of its pin.
+
+The IQ pins stay at the west edge, and their nets run along the lower pin channel to the ingress
+registers in the column. The partitions are placed in R0 in a row with channels of at most 30 um,
+and no top net crosses a partition. A north channel of about 550 um above the row carries the
+window and IF buses with their repeaters and the top's control logic. A south channel of about
+50 um carries clocks, resets, ``lane_ctl``, the ring and scan. The top routes signals on Metal1 to
+Metal5, and TopMetal1 and TopMetal2 carry power.
 
 Sizing
 ------

@@ -41,5 +41,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after placement"
 
+# clock-domain crossings of the top's ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_req", "u_ring.commit_ack", "u_ring.status_req", "u_ring.status_ack"]
+reason = "level request and acknowledge of the commit and of the status read, two stages in each direction"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.core_alive"]
+reason = "released by the core reset and synchronized into the ring domain as CORE_READY"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.config_transfer"]
+reason = "commit transfer register, held from the accepted commit until the acknowledge falls; the core copies it only through the clock gate enabled by commit_take, which follows the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_transfer"]
+reason = "status transfer register, loaded before the acknowledge rises and held until the request falls; the ring copies it only when the acknowledge synchronizer shows the acknowledge"
+
 [power]
 workload = "test=workload"

@@ -19,6 +19,13 @@ source flow/$block_name/pins.tcl
 # Place again with timing
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Free the registers that the floorplan fixed for global placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Stitch the scan chains by location
 scan_stitch $scan_chains $out/1_synth.sync.txt
 
@@ -27,8 +34,12 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
 # Aim 30% under the capacitance limits, because routed SRAM output nets come out longer than
-# their placement estimate
-repair_design -cap_margin 30
+# their placement estimate. A block with a bus plan also repeats its long wires at the plan's spacing.
+set wire_limit {}
+if {[info exists max_wire_length]} {
+    set wire_limit [list -max_wire_length $max_wire_length]
+}
+repair_design -cap_margin 30 {*}$wire_limit
 global_connect
 puts "placement: after design repair"
 report_wns

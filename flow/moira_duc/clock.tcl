@@ -5,14 +5,16 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
     -distance_between_buffers 150 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Clock the segment banks 0.8 ns ahead of their registers, which clears the macros' input hold
+# Clock the segment banks 0.8 ns ahead of their registers, which clears the macros' input hold.
+# Each pin gets a tap buffer of its own, since a tree node far from a bank gave 0.54 ns of slew at
+# its clock pin.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
         lappend banks $inst
     }
 }
-schedule_macro_clocks core_clk $banks A_CLK 0.8
+schedule_macro_clocks core_clk $banks A_CLK 0.8 sg13g2_buf_8
 
 # Hang the core clock's gates on the register tree, 0.6 ns ahead of its registers, which is about
 # the delay of a gate and its own subtree. On the macro tree their registers came 1.1 ns before the
@@ -27,4 +29,4 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-schedule_macro_clocks core_clk $gates CLK 0.6
+schedule_macro_clocks core_clk $gates CLK 0.6 sg13g2_buf_8

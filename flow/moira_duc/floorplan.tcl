@@ -99,3 +99,186 @@ for {set index 0} {$index < 3} {incr index} {
 
 # Place the pins
 source flow/moira_duc/pins.tcl
+
+# Return the flip-flop that shares a net with the given pin and nothing else
+proc pin_register {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$other ne $iterm && [regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+# Fix every register that meets a bank pin right in front of that pin, and the register that
+# feeds a write register one step further out. Global placement then cannot put a bank's
+# registers beyond another bank row, where their nets would have to go round the array.
+set row_height 3.78
+set fixed_count 0
+foreach bank $banks {
+    set inst [$block findInst $bank]
+    set pins_north [expr {[$inst getOrient] eq "MX"}]
+    set box [$inst getBBox]
+    set bank_west [expr {double([$box xMin]) / $dbu}]
+    set bank_east [expr {double([$box xMax]) / $dbu}]
+    if {$pins_north} {
+        set first_row [expr {$margin_y + $row_height * ceil(([$box yMax] / double($dbu) + 8.0 - $margin_y) / $row_height - 1e-6)}]
+    } else {
+        set first_row [expr {$margin_y + $row_height * floor(([$box yMin] / double($dbu) - 8.0 - $margin_y) / $row_height + 1e-6) - $row_height}]
+    }
+
+    # collect the pin registers and their feeders by pin position
+    set pin_registers {}
+    set feeders {}
+    foreach iterm [$inst getITerms] {
+        set register [pin_register $iterm]
+        if {$register eq ""} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x
+        lappend pin_registers [list $pin_x $register]
+        if {[$iterm isInputSignal]} {
+            set feeder [pin_register [$register findITerm D]]
+            if {$feeder ne ""} {
+                lappend feeders [list $pin_x $feeder]
+            }
+        }
+    }
+
+    # keep the feeders' clock gate and the rest of its registers with them, so that the gated
+    # subtree stays within the bank's width
+    set followers {}
+    set gate ""
+    if {[llength $feeders] > 0} {
+        set gated_net [[[lindex $feeders 0 1] findITerm CLK] getNet]
+        foreach iterm [$gated_net getITerms] {
+            set follower [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set gate $follower
+            } elseif {[regexp {^sg13g2_s?dfr} [[$follower getMaster] getName]] && [lsearch -index 1 $feeders $follower] < 0} {
+                lappend followers $follower
+            }
+        }
+    }
+    set control_x {}
+    foreach item $pin_registers {
+        if {[string match *addr* [[lindex $item 1] getName]]} {
+            lappend control_x [lindex $item 0]
+        }
+    }
+    set control_x [expr {[tcl::mathop::+ {*}$control_x] / [llength $control_x]}]
+    set followers [lmap follower [lsort -dictionary $followers] {list $control_x $follower}]
+    if {$gate ne ""} {
+        lappend followers [list $control_x $gate]
+    }
+
+    # deal the pin registers over four rows, the feeders over the next two and the gated rest
+    # over two more
+    foreach {group first rows} [list $pin_registers 0 4 $feeders 4 2 $followers 6 2] {
+        set index 0
+        foreach item [lsort -integer -index 0 $group] {
+            lassign $item pin_x register
+            set row [expr {$first + $index % $rows}]
+            set y [expr {$pins_north ? $first_row + $row * $row_height : $first_row - $row * $row_height}]
+            set width [expr {double([[$register getMaster] getWidth]) / $dbu}]
+            set x [expr {double($pin_x) / $dbu - $width / 2}]
+            if {$first == 6} {
+                set x [expr {$x + (($index / $rows) - [llength $group] / (2 * $rows)) * 20.0}]
+            }
+            set x [snap [expr {max($bank_west, min($bank_east - $width, $x))}] 0.48]
+            $register setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $register setPlacementStatus FIRM
+            incr index
+            incr fixed_count
+        }
+    }
+}
+puts "floorplan: $fixed_count bank registers and gates fixed at their pins"
+
+# Fix the other segment registers, those of the ingress and the resampler, in the gather column
+# at the height of the back-to-back bank rows. From there their nets reach both pin channels
+# without going round a bank row, so placement sees their true length.
+set column_registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_segment.* $name] && ![string match u_segment.u_gather.* $name]
+        && [regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+        lappend column_registers $inst
+    }
+}
+set column_west [expr {$bank_right + 20.0}]
+set column_pitch 24.0
+set per_row [expr {int(($lane_x - 20.0 - $column_west) / $column_pitch)}]
+set band_rows [expr {int(ceil([llength $column_registers] / double($per_row)))}]
+set middle [expr {([lindex $row_y 1] + [lindex $row_y 2] + $bank_height) / 2}]
+set band_south [expr {$margin_y + $row_height * round(($middle - $band_rows * $row_height - $margin_y) / $row_height)}]
+set index 0
+foreach inst [lsort -dictionary $column_registers] {
+    set x [snap [expr {$column_west + ($index % $per_row) * $column_pitch}] 0.48]
+    set y [expr {$band_south + 2 * ($index / $per_row) * $row_height}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts [format "floorplan: %d segment registers fixed in the gather column from y %.1f um" $index $band_south]
+
+# Fix the window launch registers in the gather column's north-east corner, from where each window
+# bus runs east through the north channel to its lane
+set launch_registers {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || ![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "duc_lane" && [regexp {^win_} [[$iterm getMTerm] getName]]} {
+            lappend launch_registers $inst
+            break
+        }
+    }
+}
+set lane_north [expr {$lane_y + $lane_height}]
+set per_row [expr {int(($lane_x - 10.0 - $column_west) / $column_pitch)}]
+set index 0
+foreach inst [lsort -dictionary $launch_registers] {
+    set x [snap [expr {$lane_x - 10.0 - $column_pitch * (1 + $index % $per_row)}] 0.48]
+    set y [expr {$margin_y + $row_height * round(($lane_north - $margin_y) / $row_height) + 2 * ($index / $per_row) * $row_height}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts [format "floorplan: %d window launch registers fixed in the gather column from y %.1f um" $index $lane_north]
+
+# Fix the DAC retiming registers at the east edge, each in the row of its pin
+set east_x [expr {$margin_x + $core_width - 25.0}]
+set index 0
+foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {![string match dac_* [$bterm getName]]} {
+        continue
+    }
+    set register ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_s?dfr} [[[$iterm getInst] getMaster] getName]]} {
+            set register [$iterm getInst]
+        }
+    }
+    if {$register eq ""} {
+        error "floorplan: no register drives [$bterm getName]"
+    }
+    set pin_y [expr {double([[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] yMin]) / $dbu}]
+    set width [expr {double([[$register getMaster] getWidth]) / $dbu}]
+    set x [snap [expr {$east_x - $width - 20.0 * ($index % 2)}] 0.48]
+    set y [expr {$margin_y + $row_height * round(($pin_y - $margin_y) / $row_height)}]
+    $register setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $register setPlacementStatus FIRM
+    incr index
+}
+puts "floorplan: $index DAC registers fixed at the east edge"

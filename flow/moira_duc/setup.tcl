@@ -27,5 +27,8 @@ set scan_chains {
 }
 
 set place_density 0.55
+
+# Repeater spacing of the long buses, derived in the bus plan
+set max_wire_length 500
 set min_layer Metal2
 set max_layer Metal5

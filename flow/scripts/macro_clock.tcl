@@ -2,8 +2,9 @@
 
 # Move each macro clock pin to the clock tree node nearest to the wanted arrival, which is the
 # lead ahead of the mean register arrival or of the earliest register that drives the macro,
-# with 0.1 ns counted for every 100 um of distance
-proc schedule_macro_clocks {clock insts pin lead_ns} {
+# with 0.1 ns counted for every 100 um of distance. With a tap cell, each pin gets a buffer of its
+# own beside it, driven from that node, and distance counts a third as much.
+proc schedule_macro_clocks {clock insts pin lead_ns {tap_cell ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     estimate_parasitics -placement
@@ -66,12 +67,19 @@ proc schedule_macro_clocks {clock insts pin lead_ns} {
             }
         }
 
+        # count about 0.1 ns for the tap buffer, whose strong input allows a longer wire to the node
+        set reach 1000.0
+        if {$tap_cell ne ""} {
+            set wanted [expr {$wanted - 0.1e-9}]
+            set reach 3000.0
+        }
+
         set best ""
         set best_score 1e9
         foreach node $nodes {
             lassign $node net arrival node_x node_y
             set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
-            set score [expr {abs($arrival - $wanted) * 1e9 + $distance / 1000.0}]
+            set score [expr {abs($arrival - $wanted) * 1e9 + $distance / $reach}]
             if {$score < $best_score} {
                 set best_score $score
                 set best $node
@@ -81,7 +89,20 @@ proc schedule_macro_clocks {clock insts pin lead_ns} {
             error "clock: no tree node on $clock for [$inst getName]"
         }
         $iterm disconnect
-        $iterm connect [lindex $best 0]
+        if {$tap_cell eq ""} {
+            $iterm connect [lindex $best 0]
+        } else {
+            set tap_name "clock_tap_[string map {. _ \\ "" [ _ ] _} [$inst getName]]"
+            set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $tap_name]
+            set tap_net [odb::dbNet_create $block ${tap_name}_net]
+            $tap_net setSigType CLOCK
+            [$tap findITerm A] connect [lindex $best 0]
+            [$tap findITerm X] connect $tap_net
+            $iterm connect $tap_net
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            $tap setLocation $pin_x $pin_y
+            $tap setPlacementStatus PLACED
+        }
         puts [format "clock: %s/%s on %s, arriving at %.3f ns for %.3f ns" [$inst getName] $pin [[lindex $best 0] getName] \
             [expr {[lindex $best 1] * 1e9}] [expr {$wanted * 1e9}]]
     }
