@@ -16,17 +16,21 @@ foreach inst [$block getInsts] {
 }
 schedule_macro_clocks core_clk $banks A_CLK 0.8 sg13g2_buf_8
 
-# Hang the core clock's gates on the register tree, 0.6 ns ahead of its registers, which is about
-# the delay of a gate and its own subtree. On the macro tree their registers came 1.1 ns before the
-# free ones at the fast corner.
+# Hang the commit gate on the register tree, 0.6 ns ahead of its registers, which is about the
+# delay of the gate and its own subtree
+set commit_gate [$block findInst u_ring.u_committed_gate.u_gate]
+if {$commit_gate eq "NULL"} {
+    error "clock: no commit gate"
+}
+schedule_macro_clocks core_clk [list $commit_gate] CLK 0.6 sg13g2_buf_8
+
+# Hang each holding-register gate so that its registers launch 0.3 ns after the write data
+# registers that they feed have captured. Level with them, the 512 direct paths needed 1,382 hold
+# buffers at the fast corner.
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set root [[$inst findITerm CLK] getNet]
-    if {[string match *core_clk* [$root getName]] || [string match *u_committed_gate* [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *u_segment.u_ingress.g_hold* [$inst getName]]} {
         lappend gates $inst
     }
 }
-schedule_macro_clocks core_clk $gates CLK 0.6 sg13g2_buf_8
+schedule_gate_clocks core_clk $gates 0.3 sg13g2_buf_8

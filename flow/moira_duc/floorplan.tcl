@@ -245,12 +245,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Every third row and 30 um apart, so that the 561 bus wires leave east over many tracks
 set lane_north [expr {$lane_y + $lane_height}]
-set per_row [expr {int(($lane_x - 10.0 - $column_west) / $column_pitch)}]
+set launch_pitch 30.0
+set per_row [expr {int(($lane_x - 10.0 - $column_west) / $launch_pitch)}]
 set index 0
 foreach inst [lsort -dictionary $launch_registers] {
-    set x [snap [expr {$lane_x - 10.0 - $column_pitch * (1 + $index % $per_row)}] 0.48]
-    set y [expr {$margin_y + $row_height * round(($lane_north - $margin_y) / $row_height) + 2 * ($index / $per_row) * $row_height}]
+    set x [snap [expr {$lane_x - 10.0 - $launch_pitch * (1 + $index % $per_row)}] 0.48]
+    set y [expr {$margin_y + $row_height * round(($lane_north - $margin_y) / $row_height) + 3 * ($index / $per_row) * $row_height}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     incr index

@@ -26,6 +26,9 @@ set scan_chains {
     9 ring_clk
 }
 
+# Eight threads, since the top's detailed routing is the longest step of the flow
+set thread_count 8
+
 set place_density 0.55
 
 # Repeater spacing of the long buses, derived in the bus plan

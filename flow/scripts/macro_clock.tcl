@@ -136,3 +136,63 @@ proc macro_clock_free {inst} {
     }
     return 0
 }
+
+# Move each clock gate's input so that its registers arrive the given lag after the registers that
+# they feed. The gate's own delay and subtree are measured on the tree as it stands.
+proc schedule_gate_clocks {clock gates lag_ns tap_cell} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name pins means
+    set corner [lindex [dict keys $means] 0]
+    set mean [dict get $means $corner]
+    foreach gate $gates {
+        set gate_arrival [clock_pin_arrival [$gate getName]/CLK $name $corner]
+        set gated {}
+        set captured {}
+        foreach register [gated_registers $gate] {
+            lappend gated [clock_pin_arrival [$register getName]/CLK $name $corner]
+            foreach load [[[$register findITerm Q] getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "D" && [$load getInst] ne $register} {
+                    lappend captured [clock_pin_arrival [[$load getInst] getName]/CLK $name $corner]
+                }
+            }
+        }
+        if {[llength $captured] == 0} {
+            error "clock: the registers of [$gate getName] feed no register"
+        }
+        set subtree [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] - $gate_arrival}]
+        set wanted [expr {[tcl::mathop::+ {*}$captured] / [llength $captured] + $lag_ns * 1e-9 - $subtree}]
+        puts [format "clock: %s drives its registers in %.3f ns, which feed registers at %.3f ns" [$gate getName] \
+            [expr {$subtree * 1e9}] [expr {[tcl::mathop::+ {*}$captured] / [llength $captured] * 1e9}]]
+        schedule_macro_clocks $clock [list $gate] CLK [expr {($mean - $wanted) * 1e9}] $tap_cell
+    }
+}
+
+proc clock_pin_arrival {name clock corner} {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    return [dict get $arrivals $clock $corner]
+}
+
+# The flip-flops behind a clock gate, through its buffers and inverters
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || $inst eq $gate} {
+                continue
+            }
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
