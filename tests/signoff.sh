@@ -29,8 +29,10 @@ step scan_top env SCAN_LEVEL=moira_duc tests/scan/run.sh
 # unknown control outputs after reset, on the final netlists
 step xcheck env XCHECK_TOP=build/moira_duc/6_final.v XCHECK_LANE=build/duc_lane/6_final.v tests/xcheck/run.sh
 
-# latencies on every lane
+# latencies on every lane, on the RTL and on the final netlists
 step latency tests/latency/run_latency.sh
+step latency_netlist env LATENCY_TOP=build/moira_duc/6_final.v LATENCY_LANE=build/duc_lane/6_final.v \
+    tests/latency/run_latency.sh
 
 # flat timing in every mode at the slow and fast corners, on the parasitics that sign-off extracted
 for mode in func shift; do
@@ -43,6 +45,14 @@ for mode in func shift; do
             sta -no_splash -exit tests/flat/flat_timing.tcl
     done
 done
+
+# the routed databases against the bus plan, and the check's own failure cases
+for level in duc_lane moira_duc; do
+    step "busplan_$level" env BUSPLAN_BLOCK=$level BUSPLAN_DB=build/$level/6_final.odb BUSPLAN_ROUTED=1 \
+        openroad -exit -no_splash -threads 4 tests/busplan/check_bus_plan.tcl
+done
+step busplan_bad_input tests/busplan/bad_input.sh
+step flat_bad_input tests/flat/bad_input.sh
 
 # floorplan and scan targets of both levels
 for level in duc_lane moira_duc; do

@@ -2,7 +2,7 @@
 # Show that the bus plan check fails on spoiled databases and on a missing database or plan table
 set -u
 build=${BUILD:-build}
-scratch=${BUSPLAN_SCRATCH:-/var/cache/moira_duc/busplan}
+scratch=${BUSPLAN_SCRATCH:-build/busplan}
 openroad="openroad -no_splash -exit -threads 4"
 mkdir -p "$scratch"
 

@@ -2,7 +2,7 @@
 # Show that the flat timing script fails on bad inputs, each for its own reason
 set -eu
 cd "$(dirname "$0")/../.."
-scratch=${FLAT_SCRATCH:-/var/cache/moira_duc/flat}/bad_input
+scratch=${FLAT_SCRATCH:-build/flat}/bad_input
 rm -rf "$scratch"
 mkdir -p "$scratch"
 
