@@ -34,3 +34,20 @@ foreach inst [$block getInsts] {
     }
 }
 schedule_gate_clocks core_clk $gates 0.3 sg13g2_buf_8
+
+# Bring the DAC retiming registers to the arrival of the IQ input registers. Port budgets count
+# from the mean arrival at the port registers, and the tree's east end reached the DAC registers
+# 0.8 ns late.
+set dac_registers {}
+set input_registers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match dac_* [$inst getName]]} {
+        lappend dac_registers $inst
+    } elseif {[string match *u_ingress.pin_data* [$inst getName]]} {
+        lappend input_registers $inst
+    }
+}
+schedule_leaf_clocks core_clk $dac_registers $input_registers sg13g2_buf_8

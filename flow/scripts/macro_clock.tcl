@@ -196,3 +196,32 @@ proc gated_registers {gate} {
     }
     return $registers
 }
+
+# Move the leaf buffers of the given registers so that these arrive with the reference registers
+proc schedule_leaf_clocks {clock registers references tap_cell} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name pins means
+    set corner [lindex [dict keys $means] 0]
+    set mean [dict get $means $corner]
+    set target [tcl::mathop::+ {*}[lmap register $references {clock_pin_arrival [$register getName]/CLK $name $corner}]]
+    set target [expr {$target / [llength $references]}]
+
+    # group the registers by their leaf buffer
+    set leaves {}
+    foreach register $registers {
+        set net [[$register findITerm CLK] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves [[$iterm getInst] getName] [clock_pin_arrival [$register getName]/CLK $name $corner]
+            }
+        }
+    }
+    dict for {leaf arrivals} $leaves {
+        set inst [[ord::get_db_block] findInst $leaf]
+        set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+        set wanted [expr {[clock_pin_arrival $leaf/A $name $corner] - $late}]
+        puts [format "clock: leaf %s drives %d registers %.3f ns from the reference at %.3f ns" $leaf \
+            [llength $arrivals] [expr {$late * 1e9}] [expr {$target * 1e9}]]
+        schedule_macro_clocks $clock [list $inst] A [expr {($mean - $wanted) * 1e9}] $tap_cell
+    }
+}
