@@ -18,8 +18,30 @@ source flow/$block_name/eco.tcl
 detailed_placement
 check_placement
 
-# Route globally and judge timing there
-global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_route_congestion.rpt
+# Route globally and judge timing there. A block may leave a few gcells over capacity to the
+# detailed router, within its own limit.
+set congestion_args {}
+if {[info exists route_overflow_limit]} {
+    set congestion_args -allow_congestion
+}
+proc check_overflow {report} {
+    global route_overflow_limit
+    if {![info exists route_overflow_limit]} {
+        return
+    }
+    set count 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set count [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    puts "route: $count gcells over capacity after global routing, limit $route_overflow_limit"
+    if {$count > $route_overflow_limit} {
+        error "route: $count gcells over capacity"
+    }
+}
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_route_congestion.rpt {*}$congestion_args
+check_overflow $out/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance on the routed lengths, because nets that detour around the SRAMs
@@ -28,7 +50,8 @@ global_route -start_incremental
 repair_design
 global_connect
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/5_route_congestion.rpt {*}$congestion_args
+check_overflow $out/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 

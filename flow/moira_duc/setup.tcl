@@ -35,3 +35,7 @@ set place_density 0.55
 set max_wire_length 500
 set min_layer Metal2
 set max_layer Metal5
+
+# The holding registers' gated subtrees have buffers legalized beside the bank array, which left one
+# gcell there over capacity at global routing. Detailed routing may take up to ten such gcells.
+set route_overflow_limit 10
