@@ -45,16 +45,92 @@ The floorplan check passes on the second floorplan, and the scan shift simulatio
 top, with the routed lane netlist, shifts through all ten chains (3,309 and 224 flip-flops in the
 top's own chains, 1,819 and 332 in each lane).
 
-What remains
-------------
+Third floorplan: registers fixed before placement
+-------------------------------------------------
 
-Timing at global route reads setup -8.18 ns and TNS -294.6 ns, with slews up to 9.41 ns on
-``g_bank[4].addr[8]``. Nets run from a register on one side of a bank row to a pin on the other,
-which placement estimates as short but the router takes round the array through the gather
-column. The repair step after global routing had not finished its first pass after ten minutes and
-was stopped. The next run keeps each bank's address, data and capture registers in that bank's own
-pin channel with placement regions. At the clock tree stage ``g_bank[5]`` A_CLK has 0.54 ns of slew
-against a 0.38 ns limit and ``g_bank[3]`` A_DOUT[15] drives 80 fF against 64 fF. The top has no
-detailed route, GDS, DRC, LVS or sign-off run.
+Timing at the second floorplan's global route read setup -8.18 ns and TNS -294.6 ns, with slews up
+to 9.41 ns on ``g_bank[4].addr[8]``. Nets ran from a register on one side of a bank row to a pin on
+the other, which placement estimates as short but the router takes round the array through the
+gather column. The repair after global routing had not finished its first pass after ten minutes
+and was stopped.
 
-.. image:: images/moira_duc_cts.png
+Placement regions were tried first. The placer read a region only through a group, and then
+diverged (GPL-0305) because it counted 63,910 um2 of fixed cells inside a 20,000 um2 region. The
+floorplan now fixes the registers that decide the long nets and frees them after global placement
+(see the specification's Floorplan section): 1,712 bank registers and gates at their pins, 419
+segment registers in the gather column, 561 window launch registers in the column's north-east
+corner and 65 DAC registers at the east edge. Bank and gate clock pins get tap buffers of their
+own, and the top repeats wires longer than 500 um.
+
+Three runs followed, each judged at global routing. Run A fixed the registers. Run B hung the
+holding-register gates 0.3 ns behind the write data registers, spread the launch registers over
+every third row and set the Metal3 adjustment to 0.35. Run C moved the DAC registers' leaf buffers
+and set the Metal2 adjustment to 0.40.
+
+=============================== ============ ============ ============
+Figure                          Run A        Run B        Run C
+=============================== ============ ============ ============
+setup at placement (ns)         0.00         0.00         0.00
+setup at the clock tree (ns)    -0.03        -0.02        -0.02
+hold at the clock tree (ns)     +0.04        +0.07        +0.07
+hold buffers                    2,848        2,138        2,219
+gcells over capacity            108          53           1
+where                           launch block column band  array edge
+=============================== ============ ============ ============
+
+In run A the 108 gcells were mostly horizontal, where the window buses left the dense launch
+block. In run B the 53 were mostly vertical (47), in the gather column at the height of the
+segment register band, where every signal between the two pin channels turns. In run C one gcell
+beside the bank array holds a clock wire of a holding-register subtree over a capacity of zero::
+
+    violation type: Horizontal congestion
+        srcs: net:clknet_1_0_0_u_segment.u_ingress.g_hold\[3\].gated_clk
+        comment: capacity:0 usage:1 overflow:1
+
+The tree builder put that subtree's buffers above the thin strip of its registers, over the banks,
+and legalization moved them to the column's west edge. The route stage now lets detailed routing
+take up to ten such gcells.
+
+Clock arrivals at the slow corner, run C, from the placement estimate:
+
+============================== ========== ============ ============
+Registers                      Count      Median (ns)  Range (ns)
+============================== ========== ============ ============
+gather column                  1,312      4.40         2.44 - 4.92
+lower pin channel              852        5.23         4.47 - 6.01
+upper pin channel              944        4.57         4.31 - 5.32
+IQ input registers             65         4.47         4.30 - 4.63
+DAC registers                  65         5.62         5.41 - 5.75
+============================== ========== ============ ============
+
+The tree's H-tree spans the whole core, and its buffers over the banks and lanes are legalized
+far from their points, so the far pin channel arrives up to 1.6 ns after the gather column. The
+hold buffers sit mostly on the 512 holding-to-write-data paths and on scan hops between gated and
+free registers. The DAC registers arrive about 1.1 ns after the IQ input registers. Hanging their
+leaf buffers on earlier nodes through tap buffers made them later (5.05 - 5.35 ns before, 5.41 -
+5.75 ns after), because the wire to the chosen node was not counted; a second correcting pass was
+tried on a copy and did not converge either. Both stay open.
+
+Run C at global route
+---------------------
+
+With the routed lengths, timing reads setup -5.34 ns (TNS -859.6 ns) and hold -3.36 ns at the slow
+corner. Both come from the clock tree, with the data path's long wires on top::
+
+    Startpoint: u_segment.capture[11]$_DFF_P_
+    Endpoint: u_segment.u_gather.win_data[355]$_DFF_PN0_
+                              8.47    8.47   clock network delay (propagated)
+         1    0.52    0.46    1.93   12.70 ^ wire14817/X (sg13g2_buf_4)
+         4    0.60    0.20    1.77   14.47 ^ wire14816/X (sg13g2_buf_8)
+                              4.88   13.56   clock network delay (propagated)
+                                     -5.34   slack (VIOLATED)
+
+The capture registers of the lower pin channel are clocked 8.47 ns after the clock port and the
+launch registers 4.88 ns after it, because the routed clock wires to the pin channels go round the
+bank rows. The worst hold paths are scan hops into the holding registers (``capture[149]`` to
+``hold_data[149]``, -3.32 ns), whose gated subtrees have their buffers at the column's west edge
+(x = 1584 um, y = 657 to 941 um), away from their registers. Both need a clock distribution drawn
+for this floorplan (a trunk up the gather column with one branch along each pin channel, and the
+gated subtrees kept in their channel) in place of the tool's H-tree, and a register stage in the
+column between the capture registers and the window selection, which the latency budget allows
+(21 of 30 cycles). Neither is in this run.

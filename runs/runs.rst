@@ -8,9 +8,13 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``duc_lane`` route 3      SIGNOFF PASS  +0.423   0        +0.054    not printed 0   387,300
 ``moira_duc`` floorplan 1 global route  +0.08    0        -0.21     4,778       n/a n/a
 ``moira_duc`` floorplan 2 global route  -8.18    -294.6   +0.08     0           n/a n/a
+``moira_duc`` run A       global route  -0.03    n/a      +0.04     108 gcells  n/a 4,860,339
+``moira_duc`` run B       global route  -0.02    n/a      +0.07     53 gcells   n/a n/a
+``moira_duc`` run C       global route  -5.34    -859.6   -3.36     1 gcell     n/a n/a
 ========================= ============= ======== ======== ========= =========== === ===============
 
-The top rows give setup and hold at the clock tree stage, except the WNS and TNS of floorplan 2,
-which are read at global route.
+The top rows give setup and hold at the clock tree stage, except floorplan 2 and run C, whose WNS,
+TNS and hold are read at global route. Runs A to C are in ``moira_duc_route.rst``; the area of
+run A is the placed design area with the macros.
 
 Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``.
