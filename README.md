@@ -9,21 +9,24 @@ segment memory, the resampler, the register ring and four copies of one hardened
 
 ![The lane partition after routing](runs/images/duc_lane_route3.png)
 
-The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has passed
-global routing without overflow but has not been detail-routed, so it has no sign-off run and no
-flat timing yet. What is closed and what is open is listed below and in `signoff/pending`.
+The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has been
+placed, clock-treed and globally routed, but its timing at global routing reads setup -5.34 ns and
+hold -3.36 ns, because the clock tree's routed wires to the SRAM pin channels go round the bank
+rows. It has no sign-off run and no flat timing on final netlists yet. RTL freeze is not declared,
+because that report calls for a register stage between the capture registers and the gather. What
+is closed and what is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the table, on the RTL and flow of commit `3e11cc5`. Figures that rest on the SRAMs' Liberty views are estimates, because the kit's SRAM views
-are not correlated to silicon.
+Figures come from the runs named in the table. Figures that rest on the SRAMs' Liberty views are
+estimates, because the kit's SRAM views are not correlated to silicon.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
-| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane (RTL) | `tests/latency/run_latency.sh` |
-| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane (RTL) | `tests/latency/run_latency.sh` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/duc_lane_signoff.rst` |
+| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on the placed top with the routed lane | `tests/latency/run_latency.sh` |
+| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on the placed top with the routed lane | `tests/latency/run_latency.sh` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/duc_lane_signoff.rst`, rerun with the bench of commit `d846c1d` |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.423 ns (estimate) | lane route 3 |
 | Lane hold slack, every corner | at least 0 | +0.054 ns (estimate) | lane route 3 |
 | Lane static IR drop | 2.0% | 0.12%, ideal supplies at its pins | lane route 3 |
@@ -32,8 +35,9 @@ are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top global route | no overflow | 0 overflow | `runs/moira_duc_route.rst` |
-| Top setup and hold, flat, both corners | at least 0 | not measured, the top is not routed | |
+| Top global route | no overflow | 1 gcell over capacity | top run C |
+| Top setup and hold, slow corner | at least 0 | -5.34 ns and -3.36 ns at global route (estimate) | top run C |
+| Top setup and hold, flat, both corners | at least 0 | not measured on final netlists | |
 | Top static IR drop | 1.0% | not measured | |
 | Scan chains | every flip-flop on a chain, shifting | all ten chains shift (top placed, lanes routed) | `tests/scan/run.sh` |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
@@ -43,16 +47,22 @@ are not correlated to silicon.
 
 Closed: the specification, the reference model and a bench of twelve runs that all pass on the RTL;
 the lane partition from RTL to GDS with SIGNOFF PASS; the scan shift simulation of both levels, the
-four-state reset check and the floorplan check; CI (`make ci`), which passed from a fresh clone in
-19 minutes.
+four-state reset check and the floorplan check; the latency bench on the RTL and on layout
+netlists; the bus plan check and the flat timing script, each shown to fail on bad inputs; CI
+(`make ci`).
 
-Open, each with its figure in `signoff/pending`: the top's detailed routing, which the repair after
-global routing blocks because nets from the pin channels go round the SRAM rows (setup reads
--8.18 ns there); an SRAM clock slew and an SRAM output load at the top's clock tree stage; every
-layout, timing and deck check of the top; flat timing across both levels; and the latencies on
-the final netlists. RTL freeze is not declared, because the top has not been through its first
-full pass. `make top` will sit in the post-route repair until the next floorplan step (placement
-regions for each bank's registers) lands.
+Open, each with its figure in `signoff/pending`:
+
+- The top's timing. The tool's H-tree puts buffers over the banks and lanes, and the routed clock
+  reaches the lower pin channel 3.6 ns after the launch registers. The next step is a clock trunk up
+  the gather column with one branch along each pin channel, and a register stage in the column
+  after the capture registers (21 of the 30 cycles).
+- The DAC registers' clock arrives about 1.1 ns after the IQ input registers', beyond the 300 ps
+  that sign-off allows at port registers.
+- The top's detailed routing, GDS, every layout, timing and deck check of the top, flat timing on
+  the final netlists, and the latencies and scan shift on the top's final netlist.
+- The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
+  and a few repeater spans at the top).
 
 ## Using the repository
 
@@ -65,7 +75,7 @@ to a folder outside the checkout before you start.
 | `make ci` | The test command, run by `.ci/run` (19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks and the four-state check |
 | `make lane`, `make top` | Each level to GDS and views |
 | `make views` | Abstract and timing views of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks: scan shift, the four-state check, both latencies on the RTL and the final netlists, flat timing in both modes at the slow and fast corners, the bus plan check of both routed databases and the floorplan check |
 | `tests/run_bench.sh` | The twelve bench runs on the RTL, or on the model with `model` |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the
@@ -77,9 +87,17 @@ bus plan (`bus_plan.rst`), the design review (`design_review.rst`) and the integ
 - Mutant 5 of the top's draw, `u_lane1.u_exchange.east_e15` never reset, cannot be seen at the
   ports. The register is reloaded at every edge and every legal reset clears its source, so it
   survives.
-- Several mutants of the lane's draw survive: `ring_frame.sv` (byte counter never reset, frame
-  strobe stuck, the node compare of a commit frame), `u_mixer.sine_low_e12` and
-  `u_farrow.u_quadrature.a2_e4` never reset, and the first stage of the CORE_READY synchronizer
-  never reset. The bars are met, and no better test was written for them yet.
+- Three mutants of the lane's draw survive: the `ring_frame.sv` byte counter, `u_mixer.sine_low_e12`
+  and `u_farrow.u_quadrature.a2_e4`, each never reset. Each register's input comes from registers
+  that the same reset clears, so it loads zero at the first edge of any legal reset and cannot
+  reach a port. The frame-strobe, commit-compare and CORE_READY mutants are now killed by the
+  `after_reset` run.
+- Two of the `after_reset` steps rest on a reading of the interface document: a frame started one
+  ring edge after a ring reset loses its first byte, and a write with GO set in its last byte.
+- The latency bench itself checks only the 30 and 5 cycle bounds and equal lanes; the exact 20 and
+  3 cycles are checked by `run_latency.sh` in its netlist mode only.
+- Sign-off times with the flow platform's standard-cell Liberty, and the flow and the flat timing
+  script read the kit's own copy, whose pin capacitances and limits differ slightly.
+- Global routing at the top takes about 20 minutes, most of it in timing-driven maze routing.
 - The bench's runs use fixed seeds.
 - The output load of 10 fF on every port is not derived from a chip context.
