@@ -17,4 +17,5 @@ The top rows give setup and hold at the clock tree stage, except floorplan 2 and
 TNS and hold are read at global route. Runs A to C are in ``moira_duc_route.rst``; the area of
 run A is the placed design area with the macros.
 
-Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``.
+Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``,
+``bus_plan_check.rst``.

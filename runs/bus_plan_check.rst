@@ -1,0 +1,36 @@
+Bus plan check of the layout databases
+======================================
+
+``tests/busplan/check_bus_plan.tcl`` was run on the routed lane (``build/duc_lane/6_final.odb``,
+lane route 3) and on the top's clock tree database of run C (``build/moira_duc/4_cts.odb``). The
+top has no detailed routing, so its layer checks were not run.
+
+================== ====== ====== ==============================================================
+Database           Checks Failed Failures
+================== ====== ====== ==============================================================
+lane, routed       31     1      slot 1 feedthroughs have no port buffers
+top, clock tree    95     6      DAC register 12 um west of the lanes' east edge; three
+                                 ``lane_ctl`` spans of 514 um; one ``core_rst_n`` repeater at a
+                                 lane corner (counted for lanes 2 and 3)
+================== ====== ====== ==============================================================
+
+The lane's failure, from the check::
+
+    FAIL: every feedthrough has a repeater of its own at each port (32 of 64, farthest 25 um from
+    its pin) xchg_w_in[16] to xchg_e_out[32] through 1 repeaters hold6318 (sg13g2_dlygate4sd3_1 at
+    358, 423)
+
+The flow's port buffering skips a net that joins an input port straight to an output port, so the
+slot 1 feedthroughs are bare wires of about 720 um with one hold delay cell. The lane passes
+sign-off with them, and the bus plan lists them as open.
+
+At the top, the 500 um repeater limit was given to repair as its maximum wire length, which it
+measures differently from the check, and legalization stretched three ``lane_ctl`` spans to
+514 um. Half of the DAC registers stand in a second column 20 um west of the first, which puts
+them 12 um west of the lanes' east edge. Before these runs, the first top placement had the window
+launch registers beside their lanes and the DAC registers beside lane 0, which the check reported
+as 18 failures; fixing those registers in the floorplan cleared them.
+
+The bad-input script (``tests/busplan/bad_input.sh``) passed six of six cases: a raised
+feedthrough pin, a register in a feedthrough, a register station before a window pin, a repeater
+moved 1,500 um, a missing database and an unreadable plan table.
