@@ -53,5 +53,5 @@ Test
 The block has ten scan chains. Chains 2k and 2k+1 run through lane k's ``core_clk`` and
 ``ring_clk`` flip-flops, chain 8 through the top's ``core_clk`` flip-flops and chain 9 through its
 ``ring_clk`` flip-flops. Shift at 50 ns on both clocks with ``scan_en`` and ``test_mode`` high.
-The scan pins are budgeted at 20% of their clock's period for input and output delay, because
-the lanes' own scan ports take 40% and the top's wires to them lie between.
+The scan pins are budgeted at 20% of their clock's period for input delay and 25% for output
+delay, because the lanes' own scan ports take 40% and the top's wires to them lie between.

@@ -75,19 +75,20 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_frame}]
 set_output_delay {*}$ring -max [expr {0.50 * 50.000}] [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
 
-# Scan chains, idle here; even chains run on core_clk and odd chains on ring_clk. The pins take 20%
-# of the period, because the lanes' own scan ports take 40% and the wire to them lies between.
+# Scan chains, idle here; even chains run on core_clk and odd chains on ring_clk. Inputs take 20% of
+# the period and outputs 25%, because the lanes' own scan ports take 40% and the wire to them lies
+# between.
 set core_chains [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
 set ring_chains [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
 set core_outs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
 set ring_outs [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
 set_input_delay {*}$core -max [expr {0.20 * 8.680}] $core_chains
 set_input_delay {*}$core -min 0.0 $core_chains
-set_output_delay {*}$core -max [expr {0.20 * 8.680}] $core_outs
+set_output_delay {*}$core -max [expr {0.25 * 8.680}] $core_outs
 set_output_delay {*}$core -min 0.0 $core_outs
 set_input_delay {*}$ring -max [expr {0.20 * 50.000}] $ring_chains
 set_input_delay {*}$ring -min 0.0 $ring_chains
-set_output_delay {*}$ring -max [expr {0.20 * 50.000}] $ring_outs
+set_output_delay {*}$ring -max [expr {0.25 * 50.000}] $ring_outs
 set_output_delay {*}$ring -min 0.0 $ring_outs
 
 # The pin resets assert asynchronously and are released through the synchronizers, so they are
