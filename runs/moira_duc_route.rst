@@ -134,3 +134,16 @@ for this floorplan (a trunk up the gather column with one branch along each pin 
 gated subtrees kept in their channel) in place of the tool's H-tree, and a register stage in the
 column between the capture registers and the window selection, which the latency budget allows
 (21 of 30 cycles). Neither is in this run.
+
+Trial: one trunk buffer for each region
+---------------------------------------
+
+On a copy of run C's placement, the core clock's register pins were split into five regions (the
+two pin channels, the gather column, the north channel and the south channel), each behind a
+trunk buffer at its centre of sinks, and the tree builder was given every clock net by name. At the
+clock tree stage this looked better: setup 0.00 ns, hold +0.06 ns and 380 hold buffers (2,219 in
+run C), with the gather column at 4.61 to 4.69 ns and the pin channels at 3.56 to 4.68 ns. But 66
+registers of the north channel lost their clock, because the north trunk was split by a clone that
+got no tree, and at global routing the trial read setup -6.98 ns and hold -5.40 ns, worse than run C.
+The regional split alone does not help while the routed clock wires still go round the bank rows.
+The trial's script is not part of the flow.
