@@ -147,3 +147,28 @@ registers of the north channel lost their clock, because the north trunk was spl
 got no tree, and at global routing the trial read setup -6.98 ns and hold -5.40 ns, worse than run C.
 The regional split alone does not help while the routed clock wires still go round the bank rows.
 The trial's script is not part of the flow.
+
+Run C routed and finished
+-------------------------
+
+Run C was taken on through detailed routing, fill and GDS (commit ``616824a``, route stage 77
+minutes with eight threads). The detailed router went from 22,300 violations to none in six
+iterations; the antenna check then found 78 nets, whose diodes cost a second detailed route (3,301
+to none in six iterations), after which 3 antenna nets remain. The flow's own extraction at the
+finish stage reads::
+
+    tns max -1029.91
+    wns max -4.30
+    worst slack max -4.30
+    worst slack min -1.60
+    Design area 4872120 um^2 58% utilization.
+
+The total wire length is 5,566 mm with 266,903 vias. The design is far from timing closure, for
+the causes given above, and the sign-off run of this database is recorded in
+``moira_duc_signoff.rst``. Note that the top's scan output budget moved from 20% to 25% after this
+run; it affects only the ten ``scan_out`` paths.
+
+.. image:: images/moira_duc_route_c.png
+
+The picture is the finish stage's image (``flow/common/image.tcl``), reduced to 826 pixels wide
+with ImageMagick's ``convert``.

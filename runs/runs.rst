@@ -11,11 +11,13 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run A       global route  -0.03    n/a      +0.04     108 gcells  n/a 4,860,339
 ``moira_duc`` run B       global route  -0.02    n/a      +0.07     53 gcells   n/a n/a
 ``moira_duc`` run C       global route  -5.34    -859.6   -3.36     1 gcell     n/a n/a
+``moira_duc`` run C       GDS           -4.30    -1029.9  -1.60     1 gcell     0   4,872,120
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and run C, whose WNS,
-TNS and hold are read at global route. Runs A to C are in ``moira_duc_route.rst``; the area of
-run A is the placed design area with the macros.
+TNS and hold are read at global route. Runs A to C are in ``moira_duc_route.rst``; the second
+run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
+count. Areas are design areas with the macros.
 
 Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``,
 ``bus_plan_check.rst``.

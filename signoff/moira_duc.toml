@@ -41,6 +41,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after placement"
 
+# reset synchronizers of the pin resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the pin reset asserts asynchronously and is released through two core_clk stages, which test_mode bypasses"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "the pin reset asserts asynchronously and is released through two ring_clk stages, which test_mode bypasses"
+
 # clock-domain crossings of the top's ring node
 [[crossing]]
 scheme = "synchroniser"
