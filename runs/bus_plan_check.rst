@@ -2,8 +2,8 @@ Bus plan check of the layout databases
 ======================================
 
 ``tests/busplan/check_bus_plan.tcl`` was run on the routed lane (``build/duc_lane/6_final.odb``,
-lane route 3) and on the top's clock tree database of run C (``build/moira_duc/4_cts.odb``). The
-top has no detailed routing, so its layer checks were not run.
+lane route 3), on the top's clock tree database of run C (``build/moira_duc/4_cts.odb``) and on the
+top's routed database of run C (``build/moira_duc/6_final.odb``, with ``BUSPLAN_ROUTED=1``).
 
 ================== ====== ====== ==============================================================
 Database           Checks Failed Failures
@@ -12,6 +12,8 @@ lane, routed       31     1      slot 1 feedthroughs have no port buffers
 top, clock tree    95     6      DAC register 12 um west of the lanes' east edge; three
                                  ``lane_ctl`` spans of 514 um; one ``core_rst_n`` repeater at a
                                  lane corner (counted for lanes 2 and 3)
+top, routed        105    6      the same six, with the spans at 516 um; every bus routes on
+                                 the layers that the plan names
 ================== ====== ====== ==============================================================
 
 The lane's failure, from the check::
@@ -34,3 +36,7 @@ as 18 failures; fixing those registers in the floorplan cleared them.
 The bad-input script (``tests/busplan/bad_input.sh``) passed six of six cases: a raised
 feedthrough pin, a register in a feedthrough, a register station before a window pin, a repeater
 moved 1,500 um, a missing database and an unreadable plan table.
+
+The first run on the routed top read the plan's ``M2-M5`` as Metal2 and Metal5 alone and failed
+the window, IF and ``lane_ctl`` layers; the check now reads a range, and the bad-input cases still
+fail as they should.

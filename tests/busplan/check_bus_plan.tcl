@@ -145,9 +145,16 @@ foreach row [lrange $rows 1 end] {
     set key [string map {`` "" "IF out, lane k" if_out "window, lane k" window "DAC port" dac_port "segment read" segment_read} $bus]
     set spacing ""
     regexp {^([0-9.]+) um$} $repeaters -> spacing
+    # a layer list (M3 M5) or a range (M2-M5)
     set layers {}
-    foreach {-> number} [regexp -all -inline {\mM([0-9])\M} $route] {
-        lappend layers Metal$number
+    if {[regexp {\mM([0-9])-M([0-9])\M} $route -> first last]} {
+        for {set number $first} {$number <= $last} {incr number} {
+            lappend layers Metal$number
+        }
+    } else {
+        foreach {-> number} [regexp -all -inline {\mM([0-9])\M} $route] {
+            lappend layers Metal$number
+        }
     }
     set edge [string trim [lindex [split $route ,] 0]]
     dict set plan $key [dict create width $width stations $stations repeaters $repeaters spacing $spacing \
