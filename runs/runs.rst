@@ -20,4 +20,4 @@ run C row is read from the flow's extraction at the finish stage, with the detai
 count. Areas are design areas with the macros.
 
 Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``,
-``bus_plan_check.rst``, ``flat_timing.rst``.
+``bus_plan_check.rst``, ``flat_timing.rst``, ``moira_duc_signoff.rst``.

@@ -1,0 +1,42 @@
+Top sign-off run of run C
+=========================
+
+``signoff run signoff/moira_duc.toml -j 4 --out build/signoff/moira_duc`` was run on the routed
+top of run C (commit ``616824a``, with the lane of lane route 3). The figures below are the run's
+own lines, in short. The checks not listed had not finished when this record was written; their
+rows in ``signoff/pending`` say so.
+
+============= ================================================================================
+Check         Result
+============= ================================================================================
+lock, design  pass
+size, sdc     pass
+bench         pass, 16 items
+coverage      pass
+equiv         pass (only a stale open row failed)
+structure     pass (only a stale open row failed)
+placement     pass (only a stale open row failed)
+grid          pass (only a stale open row failed)
+macros        pass (only a stale open row failed)
+parasitics    pass (only a stale open row failed)
+corners       pass (only a stale open row failed)
+gatesim       pass (only a stale open row failed)
+power         pass (only a stale open row failed)
+constrained   pass
+exceptions    pass
+crossings     two pin-reset synchronizers unlisted
+antenna       3 nets over the ratio of 200 on Metal2 (251.9, 409.0, 271.4)
+routing       8 power shorts against the lanes' Metal1 obstruction
+electrical    110 pins over the slew limit and 65 over the capacitance limit at the slow corner
+slack         setup -5.297 ns, hold -1.468 ns, scan output hold -0.717 ns, pulse width -0.281 ns
+clocks        clock pin slew up to 2,373.5 ps at the typical corner, 154 of 3,533 pins over 150 ps
+============= ================================================================================
+
+Slack and electrical misses have the causes given in ``moira_duc_route.rst``. The worst setup path
+runs from ``u_segment.capture[138]`` to ``u_segment.u_gather.win_data[246]``, and the worst hold
+path from ``u_segment.capture[278]`` to the scan input of ``u_segment.hold_data[279]``. The slew
+misses sit on the long capture-to-gather wires and in the holding registers' gated clock
+subtrees, whose buffers stand beside the bank array. The power shorts stand at the same place in
+every lane (x = lane west + 357 um, y = 211.68 um), where a top Metal1 rail meets the lane's
+obstruction. The run listed the two reset synchronizers' crossings as drafts, and they were added
+to the configuration after it.

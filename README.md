@@ -7,12 +7,12 @@ rational ratio from 2 to 64, mixes them to a real IF and equalizes the result, a
 segment memory, the resampler, the register ring and four copies of one hardened lane partition,
 `duc_lane`, each with a Farrow interpolator, an NCO with its own SRAM table, a mixer and an equalizer.
 
-![The lane partition after routing](runs/images/duc_lane_route3.png)
+![The top after routing, run C](runs/images/moira_duc_route_c.png)
 
 The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has been
-placed, clock-treed and globally routed, but its timing at global routing reads setup -5.34 ns and
-hold -3.36 ns, because the clock tree's routed wires to the SRAM pin channels go round the bank
-rows. It has no sign-off run and no flat timing on final netlists yet. RTL freeze is not declared,
+taken to GDS and through its sign-off run, flat timing and the project's checks, but flat timing
+reads setup -5.39 ns and hold -1.55 ns at the slow corner, because the clock tree's routed wires
+to the SRAM pin channels go round the bank rows. RTL freeze is not declared,
 because that report calls for a register stage between the capture registers and the gather. What
 is closed and what is open is listed below and in `signoff/pending`.
 
@@ -24,8 +24,8 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
-| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on the placed top with the routed lane | `tests/latency/run_latency.sh` |
-| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on the placed top with the routed lane | `tests/latency/run_latency.sh` |
+| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run C |
+| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run C |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/duc_lane_signoff.rst`, rerun with the bench of commit `d846c1d` |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.423 ns (estimate) | lane route 3 |
 | Lane hold slack, every corner | at least 0 | +0.054 ns (estimate) | lane route 3 |
@@ -35,11 +35,10 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top global route | no overflow | 1 gcell over capacity | top run C |
-| Top setup and hold, slow corner | at least 0 | -5.34 ns and -3.36 ns at global route (estimate) | top run C |
-| Top setup and hold, flat, both corners | at least 0 | not measured on final netlists | |
+| Top routing | no overflow, no DRC | 1 gcell over capacity at global route; 0 detailed-route violations, 3 antenna nets | top run C |
+| Top setup and hold, flat, both corners | at least 0 | setup -5.394 ns (slow) and +0.543 ns (fast), hold -1.549 ns and -1.345 ns (estimate) | `runs/flat_timing.rst`, top run C |
 | Top static IR drop | 1.0% | not measured | |
-| Scan chains | every flip-flop on a chain, shifting | all ten chains shift (top placed, lanes routed) | `tests/scan/run.sh` |
+| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run C |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | lane route 3 |
 
@@ -59,8 +58,8 @@ Open, each with its figure in `signoff/pending`:
   after the capture registers (21 of the 30 cycles).
 - The DAC registers' clock arrives about 1.1 ns after the IQ input registers', beyond the 300 ps
   that sign-off allows at port registers.
-- The top's detailed routing, GDS, every layout, timing and deck check of the top, flat timing on
-  the final netlists, and the latencies and scan shift on the top's final netlist.
+- The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`, among
+  them eight power shorts against the lanes' Metal1 obstruction and three antenna nets.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
 
