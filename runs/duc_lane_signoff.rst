@@ -32,4 +32,19 @@ as a black box and did not check density. Three crossings (``tbl_data``, the com
 register and ``lane_id``) are taken on their written reasons. The SRAM timing comes from the kit's
 Liberty views, so the slack figures are estimates in the sense of the specification.
 
+Rerun with the new bench
+------------------------
+
+The lane was rebuilt from a clean build folder on a new machine and came out identical (the same
+checksums of its final database, netlist, GDS and views). A first run on it failed gatesim only
+because the bench was being edited while the run built it::
+
+    error synth/build: the bench does not build: %Error: tb/moira_duc_tb.sv:1613:18: Can't find
+    definition of variable: 'frame'
+
+Once the ``after_reset`` run's new steps were in place (commit ``d846c1d``), the run gave SIGNOFF
+PASS with 29 checks, setup +0.4231 ns and hold +0.0541 ns. Its mutant draw kept three survivors,
+the byte counter of ``ring_frame.sv``, ``u_mixer.sine_low_e12`` and ``u_farrow.u_quadrature.a2_e4``,
+each never reset, which cannot reach a port under a legal reset.
+
 .. image:: images/duc_lane_route3.png
