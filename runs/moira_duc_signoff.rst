@@ -32,6 +32,7 @@ routing       8 power shorts against the lanes' Metal1 obstruction
 electrical    110 pins over the slew limit and 65 over the capacitance limit at the slow corner
 slack         setup -5.297 ns, hold -1.468 ns, scan output hold -0.717 ns, pulse width -0.281 ns
 clocks        clock pin slew up to 2,373.5 ps at the typical corner, 154 of 3,533 pins over 150 ps
+lvs           114,540 faults at the banks' edge and 292 at the lanes' (wires touch inner Metal1)
 ============= ================================================================================
 
 Slack and electrical misses have the causes given in ``moira_duc_route.rst``. The worst setup path
@@ -42,3 +43,9 @@ subtrees, whose buffers stand beside the bank array. The power shorts stand at t
 every lane (x = lane west + 357 um, y = 211.68 um), where a top Metal1 rail meets the lane's
 obstruction. The run listed the two reset synchronizers' crossings as drafts, and they were added
 to the configuration after it.
+
+The LVS faults and the routing shorts have one cause. The faults stand on the TopMetal1 strap
+positions (x = 396.4 um and every 75.6 um), in every Metal1 row, over the banks and the lanes: the
+core grid's Metal1 to TopMetal1 via stacks were placed over the macros, so they meet the macros'
+own Metal1. The top's grid script must keep those connections off the macros; the lane's grid,
+which passed, has its SRAM's macro grid only.

@@ -59,7 +59,8 @@ Open, each with its figure in `signoff/pending`:
 - The DAC registers' clock arrives about 1.1 ns after the IQ input registers', beyond the 300 ps
   that sign-off allows at port registers.
 - The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`, among
-  them eight power shorts against the lanes' Metal1 obstruction and three antenna nets.
+  them the LVS faults and power shorts of the grid's via stacks over the macros, and three
+  antenna nets.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
 
