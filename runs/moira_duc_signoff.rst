@@ -44,8 +44,8 @@ every lane (x = lane west + 357 um, y = 211.68 um), where a top Metal1 rail meet
 obstruction. The run listed the two reset synchronizers' crossings as drafts, and they were added
 to the configuration after it.
 
-The LVS faults and the routing shorts have one cause. The faults stand on the TopMetal1 strap
-positions (x = 396.4 um and every 75.6 um), in every Metal1 row, over the banks and the lanes: the
-core grid's Metal1 to TopMetal1 via stacks were placed over the macros, so they meet the macros'
-own Metal1. The top's grid script must keep those connections off the macros; the lane's grid,
-which passed, has its SRAM's macro grid only.
+The bank faults stand on the TopMetal1 strap positions (x = 396.4 um and every 75.6 um), in every
+Metal1 row over the banks, where the core grid's Metal1 to TopMetal1 via stacks meet the banks'
+own Metal1; the top's grid script must keep those connections off the macros. The lane faults and
+the eight power shorts stand at one place in each lane, about 360 um east of its west edge, on
+Metal1 rows near y = 211 um. Their cause has not been found yet.

@@ -59,7 +59,7 @@ Open, each with its figure in `signoff/pending`:
 - The DAC registers' clock arrives about 1.1 ns after the IQ input registers', beyond the 300 ps
   that sign-off allows at port registers.
 - The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`, among
-  them the LVS faults and power shorts of the grid's via stacks over the macros, and three
+  them LVS faults where the grid's via stacks stand over the banks, power shorts in the lanes, and three
   antenna nets.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
