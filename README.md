@@ -12,9 +12,9 @@ segment memory, the resampler, the register ring and four copies of one hardened
 The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has been
 taken to GDS and through its sign-off run, flat timing and the project's checks, but flat timing
 reads setup -5.39 ns and hold -1.55 ns at the slow corner, because the clock tree's routed wires
-to the SRAM pin channels go round the bank rows. RTL freeze is not declared,
-because that report calls for a register stage between the capture registers and the gather. What
-is closed and what is open is listed below and in `signoff/pending`.
+to the SRAM pin channels go round the bank rows. RTL freeze is not declared, because that report
+calls for a register stage between the capture registers and the gather. What is closed and what is
+open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,11 +56,10 @@ Open, each with its figure in `signoff/pending`:
   reaches the lower pin channel 3.6 ns after the launch registers. The next step is a clock trunk up
   the gather column with one branch along each pin channel, and a register stage in the column
   after the capture registers (21 of the 30 cycles).
-- The DAC registers' clock arrives about 1.1 ns after the IQ input registers', beyond the 300 ps
-  that sign-off allows at port registers.
+- Clock pin slew in the holding registers' gated subtrees, up to 2.4 ns against 150 ps.
 - The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`, among
-  them LVS faults where the grid's via stacks stand over the banks, power shorts in the lanes, and three
-  antenna nets.
+  them LVS faults where the grid's via stacks stand over the banks, power shorts in the lanes,
+  and three antenna nets.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
 
