@@ -3,8 +3,14 @@ Top sign-off run of run C
 
 ``signoff run signoff/moira_duc.toml -j 4 --out build/signoff/moira_duc`` was run on the routed
 top of run C (commit ``616824a``, with the lane of lane route 3). The figures below are the run's
-own lines, in short. The checks not listed had not finished when this record was written; their
-rows in ``signoff/pending`` say so.
+own lines, in short. The run took 110 minutes with four jobs, most of it in the deck, and ended::
+
+    SIGNOFF FAIL moira_duc (not signed off): 10 passed; failed: gatesim, equiv, rtl, structure,
+    placement, macros, grid, power, ir, corners, parasitics, levels; open: crossings, routing,
+    antenna, drc, lvs, slack, clocks, electrical, record
+
+Every check in the failed list failed only on a stale open row whose check now passes, and those
+rows are removed.
 
 ============= ================================================================================
 Check         Result
@@ -33,6 +39,10 @@ electrical    110 pins over the slew limit and 65 over the capacitance limit at 
 slack         setup -5.297 ns, hold -1.468 ns, scan output hold -0.717 ns, pulse width -0.281 ns
 clocks        clock pin slew up to 2,373.5 ps at the typical corner, 154 of 3,533 pins over 150 ps
 lvs           114,540 faults at the banks' edge and 292 at the lanes' (wires touch inner Metal1)
+drc           57,694 M1.b, 21,350 M1.e, 272 M4.b and 1,971 NW.b1 faults
+mutants       pass; survivor 5, ``u_lane1.u_exchange.east_e15`` never reset, as before
+levels        pass (only a stale open row failed)
+record        open: the top has no row in ``runs/signoff.csv``
 ============= ================================================================================
 
 Slack and electrical misses have the causes given in ``moira_duc_route.rst``. The worst setup path
@@ -49,3 +59,9 @@ Metal1 row over the banks, where the core grid's Metal1 to TopMetal1 via stacks 
 own Metal1; the top's grid script must keep those connections off the macros. The lane faults and
 the eight power shorts stand at one place in each lane, about 360 um east of its west edge, on
 Metal1 rows near y = 211 um. Their cause has not been found yet.
+
+The Metal1 faults of the deck lie next to the banks, on the same rows as the LVS faults, and the
+M4.b and NW.b1 faults lie where the back-to-back bank rows meet (y = 846.4 um), where cells of the
+two pin-side register blocks or the grid's vias may stand too close; they were not examined
+further. The run's figures: 19,712 synthesized cells, 602,240 um2 of cells, 5,566 mm of wire,
+135.4 mW (each lane counted with its own run's 22.69 mW), setup -5.297 ns and hold -1.468 ns.

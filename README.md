@@ -58,8 +58,8 @@ Open, each with its figure in `signoff/pending`:
   after the capture registers (21 of the 30 cycles).
 - Clock pin slew in the holding registers' gated subtrees, up to 2.4 ns against 150 ps.
 - The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`, among
-  them LVS faults where the grid's via stacks stand over the banks, power shorts in the lanes,
-  and three antenna nets.
+  them LVS and Metal1 DRC faults where the grid's via stacks stand over the banks, power shorts
+  in the lanes, and three antenna nets. The run ended SIGNOFF FAIL, with nine checks open.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
 
