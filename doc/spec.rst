@@ -407,7 +407,8 @@ on Metal5 and TopMetal1, with supply pins on TopMetal1.
 
 The top core is 5,040 by 1,678 um (3:1). The segment SRAMs stand along the west edge as an array
 of two columns by four rows, 1,569 um wide, with each pair of facing rows sharing one pin channel of
-456 um that holds the capture and control registers. The two middle rows stand back to back. The
+454 um that holds the capture and control registers. The two middle rows stand back to back, 4.2 um
+apart, because abutted banks break the well and Metal4 spacing rules. The
 gather and launch registers fill a column of 502 um between the array and ``u_lane0``. The banks
 block both vertical routing layers, so every signal between the pin channels and the gather logic
 turns in that column, and its width is set by those roughly 1,000 signals rather than by its cells.
@@ -425,6 +426,12 @@ it:
 * the window launch registers stand in the column's north-east corner, where the window buses
   enter the north channel;
 * the DAC retiming registers stand at the east edge, each in the row of its pin.
+
+The window selection, which is the logic between the capture registers and the launch registers,
+is held in the gather column by a placement region. Placed freely, it settled in the pin channels,
+where each of its nets between the two channels had to go round a bank row. The standard-cell
+rows are cut 2 um clear of every bank and lane before any register is fixed, so that no rail or
+fill cell crosses a macro.
 
 The IQ pins stay at the west edge, and their nets run along the lower pin channel to the ingress
 registers in the column. The partitions are placed in R0 in a row with channels of at most 30 um,
@@ -451,6 +458,28 @@ Level             EQ_TAPS = 3  EQ_TAPS = 5 Planned
 The lane is larger than planned because each of the six Horner multipliers and the two mixer
 multipliers is built with two registered partial products, so that every stage meets the slow
 corner. The top's own figure comes from the flow's synthesis of the top with the lanes as black boxes.
+
+RTL freeze
+----------
+
+The RTL is frozen. From here on an RTL change needs a reason from a report, a review finding or a
+failing test, and the run record that gives it. The outlines below are fixed with it.
+
+============= ===================== ================================================================
+Level         Core (um)             Derivation
+============= ===================== ================================================================
+``duc_lane``  705.12 x 1,058.40     (338,447 um2 of cells + 49,488 um2 of SRAM) / 0.52, at 1:1.5
+``moira_duc`` 5,040.00 x 1,678.32   width of the bank array, gather column, lanes and channels,
+                                    height at 3:1 on the 3.78 um row grid
+============= ===================== ================================================================
+
+The top's width is the sum of the bank array (2 x 784.48 um), the gather column (502.2 um), the four
+lane instances (4 x 714.72 um with their margins), three channels of 20 um and 50 um at the east
+edge for the DAC registers. A third of it is 1,680 um, which the row grid rounds to 444 rows. The
+banks take 4 x 191.34 um of that height and the back-to-back gap 4.2 um, which leaves two pin
+channels of 454.4 um. With the lanes on a 50 um south channel the north channel is about 555 um
+high. The synthesized cells (362,022 um2) and the macros and lanes (4,269,884 um2) fill 54.8% of
+the top's core.
 
 Power
 -----

@@ -41,12 +41,14 @@ set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 
 # Stack the banks in two columns of four rows along the west edge. Rows 0 and 1 face each other
 # across one pin channel, as do rows 2 and 3; mirrored rows turn their pins north. Rows 1 and 2
-# stand back to back, because cells between the banks' backs could reach nothing upright.
-set pin_channel [expr {($core_height - 4 * $bank_height) / 2}]
+# stand back to back, because cells between the banks' backs could reach nothing upright. Leave
+# 4.2 um between their backs, since abutted banks break the well and Metal4 spacing rules.
+set back_gap 4.2
+set pin_channel [expr {($core_height - 4 * $bank_height - $back_gap) / 2}]
 set core_top [expr {$margin_y + $core_height}]
 set row_y [list $margin_y \
     [expr {$margin_y + $bank_height + $pin_channel}] \
-    [expr {$margin_y + 2 * $bank_height + $pin_channel}] \
+    [expr {$margin_y + 2 * $bank_height + $pin_channel + $back_gap}] \
     [expr {$core_top - $bank_height}]]
 set row_orient {MX R0 MX R0}
 foreach bank $banks {
@@ -56,7 +58,7 @@ foreach bank $banks {
     set x [expr {$margin_x + $column * $bank_width}]
     set y [snap [lindex $row_y $row] 0.42]
     if {$row == 2} {
-        set y [expr {0.42 * ceil(([snap [lindex $row_y 1] 0.42] + $bank_height) / 0.42 - 1e-6)}]
+        set y [expr {0.42 * ceil(([snap [lindex $row_y 1] 0.42] + $bank_height + $back_gap) / 0.42 - 1e-6)}]
     }
     place_macro -macro_name $bank -location [list $x $y] -orientation [lindex $row_orient $row] -exact
     [$block findInst $bank] setPlacementStatus FIRM
@@ -95,6 +97,68 @@ for {set index 0} {$index < 3} {incr index} {
         [expr {round(($x + $lane_gap) * $dbu)}] [expr {round(($lane_y + $lane_height) * $dbu)}]]
     # Keep the channel soft, so that buffers and diodes of the exchange wires are legalized into it
     $channel setSoft
+}
+
+# Cut the rows 2 um clear of the banks and lanes before any register is fixed. The kit's cut
+# skipped 47 rows that held fixed registers, and their rails and fill crossed the macros.
+set halo [expr {round(2.0 * $dbu)}]
+set macros [lmap name [concat $banks $lanes] {$block findInst $name}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free [list [list [$box xMin] [$box xMax]]]
+    foreach inst $macros {
+        set macro [$inst getBBox]
+        if {[$macro yMin] - $halo >= [$box yMax] || [$macro yMax] + $halo <= [$box yMin]} {
+            continue
+        }
+        set cut_west [expr {[$macro xMin] - $halo}]
+        set cut_east [expr {[$macro xMax] + $halo}]
+        set pieces {}
+        foreach piece $free {
+            lassign $piece west east
+            if {$cut_west > $west} {
+                lappend pieces [list $west [expr {min($east, $cut_west)}]]
+            }
+            if {$cut_east < $east} {
+                lappend pieces [list [expr {max($west, $cut_east)}] $east]
+            }
+        }
+        set free $pieces
+    }
+    if {[llength $free] == 1 && [lindex $free 0] eq [list [$box xMin] [$box xMax]]} {
+        continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set origin_x [lindex [$row getOrigin] 0]
+    set origin_y [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $free {
+        lassign $piece west east
+        set first [expr {int(ceil(double($west - $origin_x) / $site_width))}]
+        set count [expr {int(floor(double($east - $origin_x) / $site_width)) - $first}]
+        if {$count < 10} {
+            continue
+        }
+        odb::dbRow_create $block ${name}_$index $site [expr {$origin_x + $first * $site_width}] $origin_y \
+            $orient HORIZONTAL $count $site_width
+        incr index
+    }
+}
+
+# Stop if a row still meets a macro
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst $macros {
+        set macro [$inst getBBox]
+        if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin]
+            && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+            error "floorplan: row [$row getName] meets [$inst getName]"
+        }
+    }
 }
 
 # Place the pins
@@ -260,7 +324,7 @@ foreach inst [lsort -dictionary $launch_registers] {
 puts [format "floorplan: %d window launch registers fixed in the gather column from y %.1f um" $index $lane_north]
 
 # Fix the DAC retiming registers at the east edge, each in the row of its pin
-set east_x [expr {$margin_x + $core_width - 25.0}]
+set east_x [expr {$margin_x + $core_width - 5.0}]
 set index 0
 foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [$block getBTerms]] {
     if {![string match dac_* [$bterm getName]]} {
@@ -284,3 +348,51 @@ foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -nocase 
     incr index
 }
 puts "floorplan: $index DAC registers fixed at the east edge"
+
+# Keep the window selection, the logic between the capture and launch registers, in the gather
+# column. Placement put it in the pin channels, nearer to the capture registers by distance, so
+# its nets crossed from one pin channel to the other round a bank row, 2 to 3 mm each.
+set selection {}
+set visited {}
+set pending {}
+foreach inst $launch_registers {
+    lappend pending [$inst findITerm D]
+}
+for {set index 0} {$index < [llength $pending]} {incr index} {
+    set iterm [lindex $pending $index]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $visited $inst] || [[$inst getMaster] isBlock]
+            || [regexp {^sg13g2_(s?dfr|slgcp|lgcp|tie|dlh|dll)} $master]} {
+            continue
+        }
+        dict set visited $inst 1
+        lappend selection $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend pending $input
+            }
+        }
+    }
+}
+set column_box [list [expr {round(($bank_right + 10.0) * $dbu)}] [expr {round($margin_y * $dbu)}] \
+    [expr {round($lane_x * $dbu)}] [expr {round($core_top * $dbu)}]]
+set region [odb::dbRegion_create $block gather_column]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$column_box
+set group [odb::dbGroup_create $region gather_selection]
+set selection_area 0.0
+foreach inst $selection {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set selection_area [expr {$selection_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "floorplan: %d selection cells (%.0f um2) kept in the gather column" [llength $selection] $selection_area]
