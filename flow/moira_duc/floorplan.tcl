@@ -349,13 +349,14 @@ foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -nocase 
 }
 puts "floorplan: $index DAC registers fixed at the east edge"
 
-# Keep the window selection, the logic between the capture and launch registers, in the gather
-# column. Placement put it in the pin channels, nearer to the capture registers by distance, so
-# its nets crossed from one pin channel to the other round a bank row, 2 to 3 mm each.
+# Keep the logic in front of the launch registers and the other column registers (the window
+# selection, the resampler and the ingress) in the gather column. Placed freely, the selection
+# settled in the pin channels and the resampler between a pin channel and the north channel, and
+# their nets went round a bank row or the column, 1 to 3 mm each.
 set selection {}
 set visited {}
 set pending {}
-foreach inst $launch_registers {
+foreach inst [concat $launch_registers $column_registers] {
     lappend pending [$inst findITerm D]
 }
 for {set index 0} {$index < [llength $pending]} {incr index} {
@@ -388,11 +389,11 @@ set column_box [list [expr {round(($bank_right + 10.0) * $dbu)}] [expr {round($m
 set region [odb::dbRegion_create $block gather_column]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}$column_box
-set group [odb::dbGroup_create $region gather_selection]
+set group [odb::dbGroup_create $region gather_logic]
 set selection_area 0.0
 foreach inst $selection {
     $group addInst $inst
     set master [$inst getMaster]
     set selection_area [expr {$selection_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "floorplan: %d selection cells (%.0f um2) kept in the gather column" [llength $selection] $selection_area]
+puts [format "floorplan: %d cells (%.0f um2) kept in the gather column" [llength $selection] $selection_area]
