@@ -427,11 +427,8 @@ it:
   enter the north channel;
 * the DAC retiming registers stand at the east edge, each in the row of its pin.
 
-The window selection, which is the logic between the capture registers and the launch registers,
-is held in the gather column by a placement region. Placed freely, it settled in the pin channels,
-where each of its nets between the two channels had to go round a bank row. The standard-cell
-rows are cut 2 um clear of every bank and lane before any register is fixed, so that no rail or
-fill cell crosses a macro.
+The standard-cell rows are cut 2 um clear of every bank and lane before any register is fixed, so
+that no rail or fill cell crosses a macro.
 
 The IQ pins stay at the west edge, and their nets run along the lower pin channel to the ingress
 registers in the column. The partitions are placed in R0 in a row with channels of at most 30 um,

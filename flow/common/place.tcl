@@ -26,18 +26,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Drop the floorplan's placement regions as well. Legalization keeps every other cell out of a
-# region, and the registers freed above stand inside one.
-foreach group [$block getGroups] {
-    foreach inst [$group getInsts] {
-        $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
-
 # Stitch the scan chains by location
 scan_stitch $scan_chains $out/1_synth.sync.txt
 
