@@ -478,6 +478,10 @@ channels of 454.4 um. With the lanes on a 50 um south channel the north channel 
 high. The synthesized cells (362,022 um2) and the macros and lanes (4,269,884 um2) fill 54.8% of
 the top's core.
 
+No register stage is added between the capture registers and the window selection. The long paths
+of top run C come from where the selection was placed, and with the selection in the gather column
+the top came within 0.17 ns of setup at the clock tree stage (top run E).
+
 Power
 -----
 

@@ -172,3 +172,76 @@ run; it affects only the ten ``scan_out`` paths.
 
 The picture is the finish stage's image (``flow/common/image.tcl``), reduced to 826 pixels wide
 with ImageMagick's ``convert``.
+
+Run C read again
+----------------
+
+The worst routed path of run C was traced cell by cell on its final database (flow extraction,
+slow corner). Its data path takes 8.58 ns, not the clock skew alone::
+
+    wire17682   (324, 431)    lower pin channel
+    place13977  (483, 612)    lower pin channel
+    wire20490   (1302, 401)   lower pin channel
+    wire14817   (612, 1077)   upper pin channel, 0.68 pF, 1.50 ns
+    wire14816   (721, 616)    lower pin channel, 0.58 pF, 1.73 ns
+    _19349_     (924, 1149)   upper pin channel, first gate of the window selection
+
+Global placement had put the window selection in the pin channels, where the capture registers
+pull it, and it cannot see that a net from one channel to the other goes round a bank row through
+the gather column. Each such hop costs 2 to 3 mm of wire. The clock tree adds about 3 ns of skew on
+top (capture register 7.57 ns, launch register 4.59 ns), with one clock net spanning both pin
+channels in the same way.
+
+The same trace found why the grid touched the macros. The kit's row cut left 47 standard-cell rows
+whole, those that held registers fixed by the floorplan before the cut, and their Metal1 rails and
+fill cells crossed the banks and the lanes. That explains the LVS faults at the banks and lanes, the
+Metal1 spacing faults and the eight power shorts. The M4.b and NW.b1 faults sit where the two middle
+bank rows abut with 0.18 um between them.
+
+Runs D and E: the selection in the gather column
+-------------------------------------------------
+
+Run D (commit ``89f64d9``) cut the rows 2 um clear of every macro before any register is fixed,
+stopped the floorplan if a row still met a macro, parted the middle bank rows by 4.2 um, moved the
+DAC registers 20 um east, and held the 3,624 cells of the window selection in the gather column by
+a placement region during global placement. Legalization refused the freed column registers inside
+the region (DPL-0036 on 503 cells), so the place stage dropped the region after global placement.
+The resampler's arithmetic then spread between the lower pin channel and the north channel, and
+one of its paths carried 37 ``rebuffer`` cells in a row::
+
+    u_segment.u_resampler.d3_minus_2n[3]$_DFFE_PP_/D   7.85   9.71   -1.86 (VIOLATED)
+
+Run E (commit ``ac14c5e``) traced the region's cells from the column registers too, 6,242 cells
+in all, and met timing nearly at the clock tree. Both runs failed at global routing:
+
+============================== ============ ============ ============
+Figure                         Run D        Run E        Run E, trial
+============================== ============ ============ ============
+setup at placement (ns)        -1.86        -0.24        -0.24
+setup at the clock tree (ns)   -2.88        -0.17        -0.17
+hold at the clock tree (ns)    +0.05        +0.08        +0.08
+hold buffers                   3,098        3,148        3,148
+gcells over capacity           11,893       13,332       10,738
+============================== ============ ============ ============
+
+The trial of run E lowered the layer adjustments (Metal2 and Metal3 0.25, Metal4 and Metal5 0.10).
+Nine tenths of the overflow lies over the banks, where Metal2 to Metal4 have no capacity, spread
+over the whole width of the array::
+
+    violation type: Vertical congestion
+        srcs: net:_00566_ net:u_segment.capture\[374\] net:net19146 net:net21213
+        comment: capacity:0 usage:4 overflow:4
+
+On run E's clock tree database, 381 signal nets and 12 clock nets have pins in both pin channels:
+broadcast nets of the ingress buffered by the placement-based repair (a buffer in one channel
+driving gates in both), scan hops, and the subtrees of two holding-register gates. Each of them
+must go round the middle bank rows through the gather column. In run C the router took those
+detours, at 2 to 3 mm each; with the selection in the column it found no room for them and crossed
+the banks instead. The region is therefore out of the flow. The next attempt needs the buffering
+of these nets split at each pin channel's mouth, so that no net joins the two channels, before the
+selection can move into the column.
+
+Run F
+-----
+
+Run F (commit ``faf633f``) keeps the row cut, the bank gap and the DAC offset without the region.

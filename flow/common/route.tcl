@@ -40,17 +40,23 @@ proc check_overflow {report} {
         error "route: $count gcells over capacity"
     }
 }
+file delete -force $out/reports/5_route_congestion.rpt
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_route_congestion.rpt {*}$congestion_args
 check_overflow $out/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance on the routed lengths, because nets that detour around the SRAMs
-# are much longer than their placement estimate
-global_route -start_incremental
-repair_design
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_route_congestion.rpt {*}$congestion_args
+# are much longer than their placement estimate. A block may skip this: at the top the repair
+# drew a buffer's net straight across a bank row, which neither the incremental pass nor a full
+# second routing could move round it.
+if {![info exists repair_after_global_route] || $repair_after_global_route} {
+    global_route -start_incremental
+    repair_design
+    global_connect
+    detailed_placement
+    file delete -force $out/reports/5_route_congestion.rpt
+    global_route -end_incremental -congestion_report_file $out/reports/5_route_congestion.rpt {*}$congestion_args
+}
 check_overflow $out/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_global_route

@@ -39,3 +39,6 @@ set max_layer Metal5
 # The holding registers' gated subtrees have buffers legalized beside the bank array, which left one
 # gcell there over capacity at global routing. Detailed routing may take up to ten such gcells.
 set route_overflow_limit 10
+
+# Skip the repair after global routing, which left one net across a bank row in run F
+set repair_after_global_route 0

@@ -11,10 +11,13 @@ segment memory, the resampler, the register ring and four copies of one hardened
 
 The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has been
 taken to GDS and through its sign-off run, flat timing and the project's checks, but flat timing
-reads setup -5.39 ns and hold -1.55 ns at the slow corner, because the clock tree's routed wires
-to the SRAM pin channels go round the bank rows. RTL freeze is not declared, because that report
-calls for a register stage between the capture registers and the gather. What is closed and what is
-open is listed below and in `signoff/pending`.
+reads setup -5.39 ns and hold -1.55 ns at the slow corner (top run C). The worst paths cross from
+one SRAM pin channel to the other round a bank row, because global placement put the window
+selection in the pin channels, and the clock tree adds about 3 ns of skew between the pin channels
+and the gather column. Holding that logic in the gather column met timing at placement and at the
+clock tree (runs D and E) but left over 10,000 gcells over capacity at global routing, so it is not
+in the flow yet. The RTL is frozen, and the specification gives the outlines that go with it. What
+is closed and what is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
