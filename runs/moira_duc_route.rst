@@ -244,4 +244,30 @@ selection can move into the column.
 Run F
 -----
 
-Run F (commit ``faf633f``) keeps the row cut, the bank gap and the DAC offset without the region.
+Run F (commit ``faf633f``, route stage of commit ``6221a39``) keeps the row cut, the bank gap and
+the DAC offset without the region. It met setup at placement (0.00 ns) and at the clock tree
+(0.00 ns, hold +0.08 ns) with 860 hold buffers, against 2,219 in run C. The first global routing
+left no gcell over capacity, but the repair after it drew one new buffer's net straight across the
+middle bank rows::
+
+    route: 0 gcells over capacity after global routing, limit 10
+    route: 54 gcells over capacity after the incremental pass, routing every net again
+    route: 54 gcells over capacity after global routing, limit 10
+
+Neither the incremental pass nor a second full routing moved that net round the banks, so the top
+now skips the repair after global routing (``repair_after_global_route``). The check had also read
+a stale congestion report once, which the route stage now deletes before each pass. At global
+routing run F reads:
+
+================================ ============ ============
+Figure                           Run C        Run F
+================================ ============ ============
+gcells over capacity             1            0
+setup WNS, slow corner (ns)      -5.34        -3.81
+setup TNS (ns)                   -859.6       -106.7
+hold, fast corner (ns)           -3.36        -5.39
+================================ ============ ============
+
+The worst setup paths now end on the address registers of bank 2, and the worst hold path runs
+into ``u_segment.hold_row[23]``, whose gated clock arrives 10.35 ns after the clock port. The
+holding registers' gated subtrees are the open clock problem of run C, made worse.

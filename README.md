@@ -55,14 +55,17 @@ netlists; the bus plan check and the flat timing script, each shown to fail on b
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's timing. The tool's H-tree puts buffers over the banks and lanes, and the routed clock
-  reaches the lower pin channel 3.6 ns after the launch registers. The next step is a clock trunk up
-  the gather column with one branch along each pin channel, and a register stage in the column
-  after the capture registers (21 of the 30 cycles).
-- Clock pin slew in the holding registers' gated subtrees, up to 2.4 ns against 150 ps.
-- The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`, among
-  them LVS and Metal1 DRC faults where the grid's via stacks stand over the banks, power shorts
-  in the lanes, and three antenna nets. The run ended SIGNOFF FAIL, with nine checks open.
+- The top's timing. Global placement puts the window selection in the SRAM pin channels, and its
+  nets between the two channels go round a bank row. Holding it in the gather column met timing at
+  the clock tree (run E, setup -0.17 ns) but could not be routed, because 381 nets and 12 clock
+  nets join the two pin channels and the column has no room left for their detours. The next step
+  is to split those nets at each pin channel's mouth and to draw the clock distribution for this
+  floorplan, with the holding registers' gated subtrees kept in their channel.
+- Clock pin slew in the holding registers' gated subtrees (2.4 ns against 150 ps in run C).
+- The top's sign-off misses of run C listed in `signoff/pending` and `runs/moira_duc_signoff.rst`.
+  The LVS and Metal1 DRC faults beside the banks and lanes, the power shorts in the lanes and the
+  M4.b and NW.b1 faults between the middle bank rows came from uncut standard-cell rows and abutted
+  banks, which the floorplan now fixes (run F). Run F has not been through the sign-off command yet.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
 
