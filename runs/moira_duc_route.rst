@@ -237,9 +237,15 @@ broadcast nets of the ingress buffered by the placement-based repair (a buffer i
 driving gates in both), scan hops, and the subtrees of two holding-register gates. Each of them
 must go round the middle bank rows through the gather column. In run C the router took those
 detours, at 2 to 3 mm each; with the selection in the column it found no room for them and crossed
-the banks instead. The region is therefore out of the flow. The next attempt needs the buffering
-of these nets split at each pin channel's mouth, so that no net joins the two channels, before the
-selection can move into the column.
+the banks instead. The region is therefore out of the flow. A trial that split those nets at each pin channel's mouth is
+described next.
+
+A trial on run E's floorplan (not part of the flow) then split every net that joined both pin
+channels after global placement, with one buffer at each channel's mouth in the gather column
+(364 buffers). It did not help: 321 signal nets still joined both channels after the placement
+repair, setup read -1.85 ns at the clock tree, and global routing left 14,793 gcells over capacity,
+11,135 of them over the middle bank rows. The crossing nets are not the whole cause, and the
+column's own demand with the selection inside it has not been measured gcell by gcell.
 
 Run F
 -----
@@ -271,3 +277,37 @@ hold, fast corner (ns)           -3.36        -5.39
 The worst setup paths now end on the address registers of bank 2, and the worst hold path runs
 into ``u_segment.hold_row[23]``, whose gated clock arrives 10.35 ns after the clock port. The
 holding registers' gated subtrees are the open clock problem of run C, made worse.
+
+Run F routed and finished
+-------------------------
+
+Run F went on through detailed routing, fill and GDS. The detailed router reached no violations
+in its first pass, the antenna check found 78 nets, and after their diodes a second pass again
+reached none, with 5 antenna nets left. The route stage took 35 minutes with eight threads. The
+flow's extraction at the finish stage reads::
+
+    tns max -40.94
+    wns max -1.73
+    worst slack min -2.78
+    Design area 4881161 um^2 58% utilization.
+
+============================== ============ ============
+Figure (flow extraction)       Run C        Run F
+============================== ============ ============
+setup WNS, slow corner (ns)    -4.30        -1.73
+setup TNS (ns)                 -1029.9      -40.9
+hold (ns)                      -1.60        -2.78
+antenna nets left              3            5
+============================== ============ ============
+
+On run F's final netlists the latency bench measured 20 and 3 cycles in every lane, the scan shift
+simulation passed through all ten chains, and the four-state check found no unknown control
+output. The bus plan check of the routed top failed 4 of 105 checks, each a repeater span of 504
+to 515 um against 500 um (lane 2's window, ``lane_ctl`` of lanes 1 to 3); the DAC register and
+reset repeater misses of run C are gone. Flat timing needs the sign-off run's extractions and
+was not run on run F.
+
+.. image:: images/moira_duc_route_f.png
+
+The picture is the finish stage's image, reduced to 826 pixels wide and 64 colours with
+ImageMagick's ``convert``.

@@ -65,3 +65,32 @@ M4.b and NW.b1 faults lie where the back-to-back bank rows meet (y = 846.4 um), 
 two pin-side register blocks or the grid's vias may stand too close; they were not examined
 further. The run's figures: 19,712 synthesized cells, 602,240 um2 of cells, 5,566 mm of wire,
 135.4 mW (each lane counted with its own run's 22.69 mW), setup -5.297 ns and hold -1.468 ns.
+
+Sign-off run of run F
+---------------------
+
+``signoff run signoff/moira_duc.toml -j 6 --out build/signoff/moira_duc`` was run on the routed top
+of run F (commit ``6221a39``). The lines below are from its log, read before the deck finished.
+
+============= ================================================================================
+Check         Result
+============= ================================================================================
+lvs           pass apart from the stale pending row: no fault at the banks or lanes
+routing       pass apart from the stale pending row: no power short
+crossings     pass apart from the stale pending row: both reset synchronizers judged
+ir            pass: 0.28% on VDD and 0.22% on VSS, ideal supplies on the TopMetal2 pins
+slack         setup -2.508 ns (166 of 8,445 endpoints), hold -2.939 ns (693 endpoints) at the slow
+              corner and -1.818 ns at the fast corner
+clocks        clock pin slew 2,117.7 ps at ``u_segment.hold_data[159]/CLK``, 127 pins over 150 ps
+electrical    239 pins over the slew limit and 88 over the capacitance limit at the slow corner
+antenna       5 nets over the ratio of 200 on Metal2
+drc           not finished when this record was written
+============= ================================================================================
+
+Every other check passed as in run C: bench, coverage, mutants, equivalence, gate simulation,
+structure, placement, grid, macros, power, parasitics, corners, constraints and exceptions. The
+stale rows of LVS, routing and crossings are removed from ``signoff/pending``. The worst setup path
+runs from ``u_segment.capture[196]`` to ``u_segment.u_gather.win_data[316]``, and the worst hold
+path from ``u_segment.u_memory.g_bank[2].addr[6]`` into the scan input of
+``u_segment.hold_row[23]``, whose gated clock is 10.35 ns late at global routing. The slew and
+capacitance misses grew because the top now skips the repair after global routing.

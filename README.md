@@ -7,11 +7,11 @@ rational ratio from 2 to 64, mixes them to a real IF and equalizes the result, a
 segment memory, the resampler, the register ring and four copies of one hardened lane partition,
 `duc_lane`, each with a Farrow interpolator, an NCO with its own SRAM table, a mixer and an equalizer.
 
-![The top after routing, run C](runs/images/moira_duc_route_c.png)
+![The top after routing, run F](runs/images/moira_duc_route_f.png)
 
 The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has been
-taken to GDS and through its sign-off run, flat timing and the project's checks, but flat timing
-reads setup -5.39 ns and hold -1.55 ns at the slow corner (top run C). The worst paths cross from
+taken to GDS several times. Its latest run, F, passes LVS and reads setup -2.508 ns and hold
+-2.939 ns at the slow corner in the sign-off run (run C read -5.297 ns and -1.468 ns). The worst paths cross from
 one SRAM pin channel to the other round a bank row, because global placement put the window
 selection in the pin channels, and the clock tree adds about 3 ns of skew between the pin channels
 and the gather column. Holding that logic in the gather column met timing at placement and at the
@@ -27,8 +27,8 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
-| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run C |
-| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run C |
+| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run F |
+| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run F |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/duc_lane_signoff.rst`, rerun with the bench of commit `d846c1d` |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.423 ns (estimate) | lane route 3 |
 | Lane hold slack, every corner | at least 0 | +0.054 ns (estimate) | lane route 3 |
@@ -38,10 +38,11 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top routing | no overflow, no DRC | 1 gcell over capacity at global route; 0 detailed-route violations, 3 antenna nets | top run C |
-| Top setup and hold, flat, both corners | at least 0 | setup -5.394 ns (slow) and +0.543 ns (fast), hold -1.549 ns and -1.345 ns (estimate) | `runs/flat_timing.rst`, top run C |
-| Top static IR drop | 1.0% | not measured | |
-| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run C |
+| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, 5 antenna nets, LVS match | top run F |
+| Top setup and hold, sign-off | at least 0 | setup -2.508 ns (slow), hold -2.939 ns (slow) and -1.818 ns (fast) (estimate) | `signoff run`, top run F |
+| Top setup and hold, flat, both corners | at least 0 | setup -5.394 ns (slow) and +0.543 ns (fast), hold -1.549 ns and -1.345 ns (estimate); not yet run on run F | `runs/flat_timing.rst`, top run C |
+| Top static IR drop | 1.0% | 0.28% on VDD and 0.22% on VSS, ideal supplies at the TopMetal2 pins | `signoff run`, top run F |
+| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run F |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | lane route 3 |
 
@@ -58,14 +59,16 @@ Open, each with its figure in `signoff/pending`:
 - The top's timing. Global placement puts the window selection in the SRAM pin channels, and its
   nets between the two channels go round a bank row. Holding it in the gather column met timing at
   the clock tree (run E, setup -0.17 ns) but could not be routed, because 381 nets and 12 clock
-  nets join the two pin channels and the column has no room left for their detours. The next step
-  is to split those nets at each pin channel's mouth and to draw the clock distribution for this
-  floorplan, with the holding registers' gated subtrees kept in their channel.
+  nets join the two pin channels and the column has no room left for their detours. Splitting
+  those nets at each pin channel's mouth did not help in a trial. The column's routing demand has
+  to be measured gcell by gcell next, and the clock distribution drawn for this floorplan, with the
+  holding registers' gated subtrees kept in their channel.
 - Clock pin slew in the holding registers' gated subtrees (2.4 ns against 150 ps in run C).
-- The top's sign-off misses of run C listed in `signoff/pending` and `runs/moira_duc_signoff.rst`.
-  The LVS and Metal1 DRC faults beside the banks and lanes, the power shorts in the lanes and the
-  M4.b and NW.b1 faults between the middle bank rows came from uncut standard-cell rows and abutted
-  banks, which the floorplan now fixes (run F). Run F has not been through the sign-off command yet.
+- The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`. In run F
+  the LVS faults, the power shorts in the lanes and the unjudged crossings of run C are gone, after
+  the floorplan cut the rows clear of the macros and parted the middle bank rows. Slack, clock slew,
+  slew and capacitance, and 5 antenna nets stay open. The deck's result for run F was not in when
+  this was written, so the DRC row still gives run C's figures.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
 
