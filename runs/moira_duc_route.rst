@@ -250,7 +250,7 @@ column's own demand with the selection inside it has not been measured gcell by 
 Run F
 -----
 
-Run F (commit ``faf633f``, route stage of commit ``6221a39``) keeps the row cut, the bank gap and
+Run F (commit ``faf633f``, route stage of commit ``2eb03db``) keeps the row cut, the bank gap and
 the DAC offset without the region. It met setup at placement (0.00 ns) and at the clock tree
 (0.00 ns, hold +0.08 ns) with 860 hold buffers, against 2,219 in run C. The first global routing
 left no gcell over capacity, but the repair after it drew one new buffer's net straight across the

@@ -70,7 +70,7 @@ Sign-off run of run F
 ---------------------
 
 ``signoff run signoff/moira_duc.toml -j 6 --out build/signoff/moira_duc`` was run on the routed top
-of run F (commit ``6221a39``). The lines below are from its log, read before the deck finished.
+of run F (commit ``2eb03db``). The lines below are from its log, read before the deck finished.
 
 ============= ================================================================================
 Check         Result
