@@ -55,3 +55,50 @@ The ``lane_ctl`` and window misses are the far lane's share of the top's clock s
 budgets count from the mean clock arrival at each side's registers. The scan budgets of the lane
 were set equal to the top's own scan pin budgets and leave the top no room; they are listed open.
 The run logs are not committed.
+
+Run F
+-----
+
+The same script timed run F (commit ``2eb03db``) with the parasitics of run F's sign-off run and
+the lane's own (``build/signoff/duc_lane/parasitics``):
+
+============ ============ =========== ================= ==================
+Mode, corner Setup (ns)   Hold (ns)   Setup TNS (ns)    Broken budgets
+============ ============ =========== ================= ==================
+func, slow   -2.641       -3.023      -134.3            7 (2 of them scan)
+func, fast   +2.285       -1.882      0                 4
+shift, slow  +14.886      -3.023      0                 5 (2 of them scan)
+shift, fast  +15.508      -1.882      0                 4
+============ ============ =========== ================= ==================
+
+The worst paths are again inside the top. Every path across a partition boundary now meets setup
+and hold at both corners, the scan outputs included (func, slow corner):
+
+=========== ================ ================ ================ ================
+Boundary    Lane 0 (ns)      Lane 1 (ns)      Lane 2 (ns)      Lane 3 (ns)
+=========== ================ ================ ================ ================
+window      +4.009 / +1.149  +4.022 / +0.945  +3.525 / +1.256  +2.919 / +1.886
+exchange    +3.656 / +0.408  +3.656 / +0.408  +3.656 / +0.455  +3.656 / +0.455
+IF out      +2.806 / +2.656  +2.093 / +3.506  +2.002 / +3.381  +2.673 / +3.085
+lane_ctl    +5.204 / +1.433  +5.234 / +1.220  +4.753 / +1.602  +4.110 / +2.298
+resets      +5.451 / +1.709  +5.306 / +1.720  +4.795 / +2.171  +4.210 / +2.777
+ring        +43.26 / +0.630  +43.19 / +1.029  +43.14 / +1.103  +43.14 / +1.072
+scan        +4.338 / +0.654  +4.251 / +0.545  +4.223 / +0.518  +4.508 / +0.696
+=========== ================ ================ ================ ================
+
+At the fast corner the tightest boundary hold is +0.122 ns, on exchange slot 0 from lane 0 to
+lane 1. These lane budgets broke (slow corner unless stated):
+
+=================== ======== ========= ========= ====================================
+Budget              Lane     Budget    Flat      Note
+=================== ======== ========= ========= ====================================
+``ifout`` output    2        5.642 ns  5.658 ns  by 0.016 ns
+exchange slot 0 in  0        1.823 ns  1.824 ns  by 0.001 ns
+exchange slot 0 in  1        0 (hold)  -0.128 ns also -0.036 ns at the fast corner
+exchange slot 0 out 0 and 3  0 (hold)  -0.327 ns also -0.114 ns at the fast corner
+scan input          1 and 2  0 (hold)  -0.089 ns
+``ring_in``, fast   0        0 (hold)  -0.008 ns
+=================== ======== ========= ========= ====================================
+
+The ``lane_ctl`` and ``win_valid`` misses of run C are gone, and so are the scan input setup and
+scan output hold misses. The run logs are not committed.

@@ -40,7 +40,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
 | Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, 5 antenna nets, LVS match | top run F |
 | Top setup and hold, sign-off | at least 0 | setup -2.508 ns (slow), hold -2.939 ns (slow) and -1.818 ns (fast) (estimate) | `signoff run`, top run F |
-| Top setup and hold, flat, both corners | at least 0 | setup -5.394 ns (slow) and +0.543 ns (fast), hold -1.549 ns and -1.345 ns (estimate); not yet run on run F | `runs/flat_timing.rst`, top run C |
+| Top setup and hold, flat, both corners | at least 0 | setup -2.641 ns (slow) and +2.285 ns (fast), hold -3.023 ns and -1.882 ns (estimate); every boundary path meets | `runs/flat_timing.rst`, top run F |
 | Top static IR drop | 1.0% | 0.28% on VDD and 0.22% on VSS, ideal supplies at the TopMetal2 pins | `signoff run`, top run F |
 | Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run F |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
