@@ -40,3 +40,15 @@ moved 1,500 um, a missing database and an unreadable plan table.
 The first run on the routed top read the plan's ``M2-M5`` as Metal2 and Metal5 alone and failed
 the window, IF and ``lane_ctl`` layers; the check now reads a range, and the bad-input cases still
 fail as they should.
+
+Run F
+-----
+
+On run F's routed top the check failed 4 of 105 checks, each a repeater span over 500 um::
+
+    FAIL: window, u_lane2: repeaters at most 500 um apart (651 repeaters, longest span 504 um on u_lane2/win_in[72])
+    FAIL: lane_ctl, u_lane1: repeaters at most 500 um apart (10 repeaters, longest span 515 um on u_lane1/lane_ctl[0])
+
+with the same 515 um span on ``lane_ctl`` of lanes 2 and 3. The DAC registers now stand east of the
+lanes' east edge and the reset repeater at the lane corner is gone, so those two misses of run C
+are closed. The lane's slot 1 feedthroughs stay open.
