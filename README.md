@@ -10,7 +10,7 @@ segment memory, the resampler, the register ring and four copies of one hardened
 ![The top after routing, run F](runs/images/moira_duc_route_f.png)
 
 The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has been
-taken to GDS several times. Its latest run, F, passes LVS and reads setup -2.508 ns and hold
+taken to GDS several times. Its latest run, F, passes the deck and LVS and reads setup -2.508 ns and hold
 -2.939 ns at the slow corner in the sign-off run (run C read -5.297 ns and -1.468 ns). The worst paths cross from
 one SRAM pin channel to the other round a bank row, because global placement put the window
 selection in the pin channels, and the clock tree adds about 3 ns of skew between the pin channels
@@ -38,7 +38,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, 5 antenna nets, LVS match | top run F |
+| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, 5 antenna nets, no deck fault, LVS match | top run F |
 | Top setup and hold, sign-off | at least 0 | setup -2.508 ns (slow), hold -2.939 ns (slow) and -1.818 ns (fast) (estimate) | `signoff run`, top run F |
 | Top setup and hold, flat, both corners | at least 0 | setup -2.641 ns (slow) and +2.285 ns (fast), hold -3.023 ns and -1.882 ns (estimate); every boundary path meets | `runs/flat_timing.rst`, top run F |
 | Top static IR drop | 1.0% | 0.28% on VDD and 0.22% on VSS, ideal supplies at the TopMetal2 pins | `signoff run`, top run F |
@@ -65,10 +65,9 @@ Open, each with its figure in `signoff/pending`:
   holding registers' gated subtrees kept in their channel.
 - Clock pin slew in the holding registers' gated subtrees (2.4 ns against 150 ps in run C).
 - The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`. In run F
-  the LVS faults, the power shorts in the lanes and the unjudged crossings of run C are gone, after
-  the floorplan cut the rows clear of the macros and parted the middle bank rows. Slack, clock slew,
-  slew and capacitance, and 5 antenna nets stay open. The deck's result for run F was not in when
-  this was written, so the DRC row still gives run C's figures.
+  the deck, LVS, routing and crossing checks pass, after the floorplan cut the rows clear of the
+  macros and parted the middle bank rows. Slack, clock slew, slew and capacitance, and 5 antenna
+  nets stay open.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
 
