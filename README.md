@@ -68,6 +68,8 @@ Open, each with its figure in `signoff/pending`:
   the deck, LVS, routing and crossing checks pass, after the floorplan cut the rows clear of the
   macros and parted the middle bank rows. Slack, clock slew, slew and capacitance, and 5 antenna
   nets stay open.
+- `make signoff` has not yet been run from a clean checkout. The top's runs D to F were run stage
+  by stage with the flow's own scripts, outside make.
 - The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
   and a few repeater spans at the top).
 
