@@ -31,12 +31,13 @@ top: finish-top
 # Each stage runs when the checksum of its inputs changes. Its stamp is remade on every call, after
 # the inputs it names, and keeps its date while their content stays the same.
 define block_flow
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) finish-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) repair-$(2) finish-$(2)
 synth-$(2): $(BUILD)/$(1)/1_synth.v
 floorplan-$(2): $(BUILD)/$(1)/2_floorplan.odb
 place-$(2): $(BUILD)/$(1)/3_place.odb
 cts-$(2): $(BUILD)/$(1)/4_cts.odb
 route-$(2): $(BUILD)/$(1)/5_route.odb
+repair-$(2): $(BUILD)/$(1)/5_repair.odb
 finish-$(2): $(BUILD)/$(1)/6_final.odb
 
 $(BUILD)/$(1)/stamps/1_synth: FORCE
@@ -69,12 +70,19 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts
 $(BUILD)/$(1)/stamps/5_route: FORCE | $(BUILD)/$(1)/4_cts.odb $(4)
 	@$(STAMP) $$@ $(BUILD)/$(1)/4_cts.odb $(COMMON) $(4) \
 	    flow/common/route.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
-	    flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+	    flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/layers.tcl)
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route
 	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_route $(OPENROAD) flow/common/route.tcl
 
-$(BUILD)/$(1)/stamps/6_final: FORCE | $(BUILD)/$(1)/5_route.odb $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds)
-	@$(STAMP) $$@ $(BUILD)/$(1)/5_route.odb $(COMMON) $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds) \
+$(BUILD)/$(1)/stamps/5_repair: FORCE | $(BUILD)/$(1)/5_route.odb $(4)
+	@$(STAMP) $$@ $(BUILD)/$(1)/5_route.odb $(COMMON) $(4) \
+	    flow/common/route_repair.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
+	    flow/$(1)/setup.tcl $(wildcard flow/$(1)/layers.tcl flow/$(1)/post_route.tcl)
+$(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/5_repair
+	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair $(OPENROAD) flow/common/route_repair.tcl
+
+$(BUILD)/$(1)/stamps/6_final: FORCE | $(BUILD)/$(1)/5_repair.odb $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds)
+	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair.odb $(COMMON) $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds) \
 	    flow/common/finish.tcl flow/common/image.tcl flow/scripts/gds.py flow/constraints/$(1).func.sdc \
 	    flow/$(1)/setup.tcl
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb

@@ -416,3 +416,71 @@ extractions, was not run either.
 
 The picture is the finish stage's image, reduced to 826 pixels wide and 64 colours with
 ImageMagick's ``convert``.
+
+The repair stage on the routed database
+---------------------------------------
+
+Run G's open misses (long nets left unbuffered, hold into the holding registers, slew and
+capacitance) all come from the top skipping the repair after global routing. The flow now has a
+stage between routing and finishing, ``flow/common/route_repair.tcl``, which writes
+``5_repair.odb``. A block turns it on with ``flow/BLOCK/post_route.tcl``; the lane has none and
+passes its routed database through unchanged. At the top the stage
+
+1. extracts the routed database in a session of its own (``flow/common/extract.tcl``) and reads
+   the SPEF at the slow and fast corners. Extraction in the same session rewrote the router's
+   patches as diagonal segments, and the detailed router then stopped on them (``DRT-1010``,
+   139 wires), so the stage never extracts its own database;
+2. removes the fillers, starts incremental global routing, and runs ``repair_design``,
+   ``repair_timing -setup`` and ``repair_timing -hold`` on the extracted wires;
+3. legalizes the new and resized cells with every other cell locked, removes the wires of each
+   net whose pins changed or whose cells moved, ends the incremental global routing, fills the
+   rows and routes in detail;
+4. repairs antennas with diodes and routes again if the antenna check finds any.
+
+A trial ran the stage over run G's routed database in run G's trial build folder, with margins of
+0.05 ns for hold and none for setup or slew. The repair resized 57 cells and inserted 8 buffers
+for slew and capacitance, resized 37 cells for setup, and inserted 752 hold buffers. It changed
+849 cells and routed 1,662 nets again; the detailed router reached no violations, the antenna
+check found 55 nets, and after their diodes a second pass again reached none, with 4 antenna nets
+left. The stage took 40 minutes with four threads. The finish stage's extraction reads:
+
+============================== ============ ================
+Figure (flow extraction)       Run G        Run G, repaired
+============================== ============ ================
+setup WNS, slow corner (ns)    -1.61        -0.14
+setup TNS (ns)                 -17.85       -0.74
+hold (ns)                      -0.73        -0.10
+worst slew (ns, limit 2.51)    5.56         3.16
+worst capacitance (pF)         0.81 (0.30)  0.78 (0.60)
+clock pins over 150 ps (typ)   9 of 3,549   9 of 3,549
+antenna nets left              9            4
+============================== ============ ================
+
+The worst setup paths left run into ``u_segment.read_word`` and the gather products (-0.14 ns);
+the worst hold path runs from ``u_segment.u_ingress.moved_count[5]`` into
+``u_segment.hold_row[39]``, through ``place12733``, which the setup repair had sized up to
+``sg13g2_buf_2``. The repair's view of the nets that it changes is the old wiring, so the flow now
+repairs with margins of 0.15 ns for setup and hold and 20% for slew and capacitance
+(``flow/moira_duc/post_route.tcl``).
+
+Clock leaves and the fanout limit
+---------------------------------
+
+Two changes to the clock tree stage go with the repair stage:
+
+- ``relocate_far_leaves`` in ``flow/scripts/macro_clock.tcl`` moves each leaf buffer (one that
+  drives no other buffer) that stands more than 200 um from the middle of its sinks to that middle.
+  In run G the ring clock's leaves for the ring output registers stood 1,310 and 1,356 um from
+  them, where legalization had left tree points that fell on the lanes, and those registers'
+  clock pins had the worst slew (240.05 ps at ``ring_out_data[2]``, sign-off timing group).
+- ``schedule_macro_clocks`` no longer hangs a tap on a tree node that already drives 8 loads, the
+  kit's fanout limit. The DAC registers' leaf schedule had put seven taps on
+  ``clknet_5_23_1_core_clk_regs`` beside two tree buffers.
+
+A clock tree trial from run G's placement, in a build folder of its own, moved 16 leaves, all of the
+ring clock, by 260 to 1,460 um, and left 8 loads on ``clkbuf_5_23_1_core_clk_regs``. The
+clock tree stage read setup +0.08 ns and hold +0.06 ns with 2,053 hold buffers (run G: 0.00 and
++0.06 ns, 1,969), and global routing read setup -1.10 ns (TNS -17.43 ns) and hold -1.28 ns with no
+gcell over capacity (run G: -3.19 ns, -58.16 ns and -0.87 ns). The moved distance now falls on the
+wire from each leaf's parent. The lane's clock tree database is unchanged by both changes (same
+checksum before and after).

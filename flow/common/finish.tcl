@@ -2,8 +2,8 @@
 source flow/common/load.tcl
 source flow/common/image.tcl
 
-# Read the routed block at both corners
-read_db $out/5_route.odb
+# Read the routed and repaired block at both corners
+read_db $out/5_repair.odb
 read_corners {slow fast}
 set clock_tree_built 1
 read_sdc $sdc_func

@@ -9,6 +9,12 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
     -distance_between_buffers 150 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_obstruction_aware
 
+# Move each leaf buffer that the tree left more than 200 um from the middle of its sinks to that
+# middle. Tree points that fall on a lane or a bank are legalized to the nearest free site, which
+# left leaves of run G up to 1,356 um from their registers, and the ring output registers' clock
+# pins at 240 ps of slew. The wire from the parent node grows by as much, at a buffer's input.
+relocate_far_leaves 200
+
 # Clock the segment banks 0.8 ns ahead of their registers, which clears the macros' input hold.
 # Each pin gets a tap buffer of its own, since a tree node far from a bank gave 0.54 ns of slew at
 # its clock pin.

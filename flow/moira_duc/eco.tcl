@@ -28,8 +28,4 @@ foreach inst [$block getInsts] {
 }
 add_edge_diodes lane_diode $pins
 
-# Give back upright Metal2 capacity, because the banks leave the gather column as the only way north
-set_global_routing_layer_adjustment Metal2 0.40
-
-# Give back Metal3 capacity as well, where the window buses leave the gather column eastward
-set_global_routing_layer_adjustment Metal3 0.35
+source flow/moira_duc/layers.tcl

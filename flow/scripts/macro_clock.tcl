@@ -1,5 +1,18 @@
 # Early clock taps for macros
 
+# The kit's fanout limit, which a tree node keeps when taps are hung on it
+set clock_max_fanout 8
+
+proc net_load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Move each macro clock pin to the clock tree node nearest to the wanted arrival, which is the
 # lead ahead of the mean register arrival or of the earliest register that drives the macro,
 # with 0.1 ns counted for every 100 um of distance. With a tap cell, each pin gets a buffer of its
@@ -78,6 +91,13 @@ proc schedule_macro_clocks {clock insts pin lead_ns {tap_cell ""}} {
         set best_score 1e9
         foreach node $nodes {
             lassign $node net arrival node_x node_y
+            set loads [net_load_count $net]
+            if {[$iterm getNet] eq $net} {
+                incr loads -1
+            }
+            if {$loads >= $::clock_max_fanout} {
+                continue
+            }
             set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
             set score [expr {abs($arrival - $wanted) * 1e9 + $distance / $reach}]
             if {$score < $best_score} {
@@ -224,4 +244,52 @@ proc schedule_leaf_clocks {clock registers references tap_cell} {
             [llength $arrivals] [expr {$late * 1e9}] [expr {$target * 1e9}]]
         schedule_macro_clocks $clock [list $inst] A [expr {($mean - $wanted) * 1e9}] $tap_cell
     }
+}
+
+# Move each leaf buffer of the tree, one that drives no other buffer, to the middle of its sinks
+# where it stands more than limit_um from it
+proc relocate_far_leaves {limit_um} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set sinks 0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr sinks
+        }
+        if {!$leaf || $sinks == 0} {
+            continue
+        }
+        set mid_x [expr {round($sum_x / $sinks)}]
+        set mid_y [expr {round($sum_y / $sinks)}]
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($mid_x - $x) + abs($mid_y - $y)) / $dbu}]
+        if {$distance > $limit_um} {
+            $inst setLocation $mid_x $mid_y
+            incr moved
+            puts [format "clock: leaf %s moved %.0f um to the middle of its %d sinks" [$inst getName] $distance $sinks]
+        }
+    }
+    puts "clock: $moved leaf buffers moved"
 }

@@ -1,0 +1,15 @@
+# Top repair on the routed database
+#
+# The top skips the repair after global routing (see setup.tcl), so its long nets reach the routed
+# database unbuffered, and hold is repaired only on the placement estimate at the clock tree stage.
+# Both are repaired here on the extracted wires. The nets that the repair changes are routed again
+# after it, and their new wires are not known while it runs: over run G's routed database, margins
+# of 0.05 ns for hold and none for setup left setup at -0.14 ns and hold at -0.10 ns on the finish
+# stage's extraction, where a resized driver sped up a hold path. The margins below cover that.
+
+# Setup and hold margins above the flow's extraction at both corners (ns)
+set post_route_setup_margin 0.15
+set post_route_hold_margin 0.15
+
+# Slew and capacitance margin below the limits (percent)
+set post_route_electrical_margin 20
