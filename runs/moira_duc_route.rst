@@ -484,3 +484,68 @@ clock tree stage read setup +0.08 ns and hold +0.06 ns with 2,053 hold buffers (
 gcell over capacity (run G: -3.19 ns, -58.16 ns and -0.87 ns). The moved distance now falls on the
 wire from each leaf's parent. The lane's clock tree database is unchanged by both changes (same
 checksum before and after).
+
+Run H: the repair stage in the flow
+-----------------------------------
+
+Run H is the flow of commit ``96d0e81`` (one repair round), run by make in the main build folder
+from synthesis on, followed by a second repair round. Synthesis and placement were redone, since
+their stamps had changed, and gave a placement of their own. The stages read:
+
+================================ ============ ============================================
+Stage                            Figure       Run H
+================================ ============ ============================================
+clock tree                       leaves moved 17, all of the ring clock
+clock tree                       hold buffers 1,720; setup +0.04 ns, hold +0.09 ns
+global route                     timing       setup -2.37 ns (TNS -77.98 ns), hold -0.76 ns,
+                                              0 gcells over capacity
+route, extracted                 timing       setup -1.46 ns (TNS -37.84 ns), hold -0.60 ns
+route                            antenna      91 nets, then 5 after diodes and a second pass
+================================ ============ ============================================
+
+The route stage took 71 minutes with eight threads, beside another top routing on the same
+machine. The first repair round found 91 slew, 6 fanout and 49 capacitance violations (resized 78
+cells, inserted 11 buffers), 71 setup endpoints (resized 75 cells, and stopped with ``RSZ-0062``,
+not all repaired) and 1,176 hold endpoints (1,492 hold buffers). It changed 1,640 cells and routed
+3,105 nets again, with no violations left by the detailed router and 4 antenna nets after the
+antenna pass. It took 21 minutes with eight threads. Legalization moved one new buffer 246.7 um.
+
+The finish stage's extraction after the first round read setup -1.05 ns (TNS -5.52 ns) and hold
++0.12 ns. The worst path ran from ``u_segment.start_row[1]`` into ``u_segment.hold_row[55]``
+through ``wire21366``, a ``sg13g2_buf_1`` that the repair had inserted, driving 0.48 pF with 3.04 ns
+of slew, and a 1.39 ns wire behind ``wire16006``. On that database the scan shift simulation passed
+through all ten chains, the four-state check passed, the latency bench measured 20 and 3 cycles in
+every lane, the floorplan check passed 45 of 45, the bus plan check failed 5 of 105 (repeater
+spans), and ``flow/scripts/clock_slew.tcl`` found 1 of 3,549 clock pins over 150 ps at the typical
+corner, 159 ps at ``u_ring.core_alive`` (run G: 9 pins, 241 ps).
+
+A second round, the same script in a session of its own over the first round's database (in a
+trial build folder, four threads, 25 minutes), found 45 slew and 51 capacitance violations, which
+it repaired with 4 resized cells and one buffer, and the path into ``u_segment.hold_row[55]`` with
+them; 35 setup endpoints (60 cells resized, again ``RSZ-0062``) and 13 hold endpoints (12 hold
+buffers). It changed 68 cells and routed 266 nets again; the antenna pass left no net. The finish
+stage's extraction then reads::
+
+    tns max 0.00
+    wns max 0.00
+    worst slack max 0.02
+    worst slack min 0.15
+    Design area 4884416 um^2 58% utilization.
+
+One slew (2.93 ns against 2.51 ns at ``place14887/A``) and one capacitance miss (0.73 pF against
+0.60 pF at ``u_segment.capture[139]/Q``) remain. The flow now runs the repair stage twice, as
+``5_repair_1`` and ``5_repair``, each round in a session of its own, as in this trial.
+
+============================== ============ ============ ============ ============
+Figure (flow extraction)       Run G        Run H route  H, round 1   H, round 2
+============================== ============ ============ ============ ============
+setup WNS, slow corner (ns)    -1.61        -1.46        -1.05        +0.02
+setup TNS (ns)                 -17.85       -37.84       -5.52        0.00
+hold (ns)                      -0.73        -0.60        +0.12        +0.15
+antenna nets left              9            5            4            0
+============================== ============ ============ ============ ============
+
+.. image:: images/moira_duc_route_h.png
+
+The picture is run H's finish stage image after the second round, reduced to 826 pixels wide and 64
+colours with ImageMagick's ``convert``.

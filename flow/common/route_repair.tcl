@@ -1,14 +1,18 @@
 # Repair stage on the routed database
 #
 # A block with a post_route.tcl repairs slew, capacitance, setup and hold on the extracted wires of
-# its routed database. New and resized cells are legalized with the other cells held in place, the
+# its routed database. The stage runs twice, each round in a session of its own that reads the
+# previous round's database (REPAIR_FROM) and writes its own (REPAIR_TO), since the repair sees
+# the old wires of the nets that it changes. New and resized cells are legalized with the other cells held in place, the
 # nets whose pins changed lose their wires, and these nets alone are routed again. Other blocks
 # pass their routed database through unchanged.
 source flow/common/load.tcl
 source flow/common/image.tcl
 source flow/scripts/antenna.tcl
 
-read_db $out/5_route.odb
+set repair_from $::env(REPAIR_FROM)
+set repair_to $::env(REPAIR_TO)
+read_db $out/$repair_from.odb
 read_corners {slow fast}
 set clock_tree_built 1
 read_sdc $sdc_func
@@ -54,7 +58,7 @@ proc eco_snapshot {} {
 set post_route flow/$block_name/post_route.tcl
 if {[file exists $post_route]} {
     source $post_route
-    read_routed_parasitics $out/5_route.odb $out/5_repair.spef
+    read_routed_parasitics $out/$repair_from.odb $out/$repair_to.spef
     puts "repair: timing on the routed wires before repair"
     report_worst_slack -max
     report_worst_slack -min
@@ -115,25 +119,25 @@ if {[file exists $post_route]} {
     }
     puts "repair: [dict size $moved] cells new, resized or moved, $rerouted nets to route again"
 
-    file delete -force $out/reports/5_repair_congestion.rpt
-    global_route -end_incremental -congestion_report_file $out/reports/5_repair_congestion.rpt
+    file delete -force $out/reports/${repair_to}_congestion.rpt
+    global_route -end_incremental -congestion_report_file $out/reports/${repair_to}_congestion.rpt
 
     filler_placement $filler_cells
     global_connect
     check_placement
-    detailed_route -output_drc $out/reports/5_repair_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/reports/${repair_to}_drc.rpt -droute_end_iter 64 -verbose 1
 
-    if {[check_antennas -report_file $out/reports/5_repair_antenna.rpt] > 0} {
+    if {[check_antennas -report_file $out/reports/${repair_to}_antenna.rpt] > 0} {
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
         detailed_placement
         filler_placement $filler_cells
         global_connect
-        detailed_route -output_drc $out/reports/5_repair_drc.rpt -droute_end_iter 64 -verbose 1
-        check_antennas -report_file $out/reports/5_repair_antenna.rpt
+        detailed_route -output_drc $out/reports/${repair_to}_drc.rpt -droute_end_iter 64 -verbose 1
+        check_antennas -report_file $out/reports/${repair_to}_antenna.rpt
     }
 
-    file delete -force $out/5_repair.spef
+    file delete -force $out/$repair_to.spef
 }
 
-write_db $out/5_repair.odb
+write_db $out/$repair_to.odb
