@@ -18,12 +18,17 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run F       GDS           -1.73    -40.9    -2.78     0 gcells    0   4,881,161
 ``moira_duc`` run G       global route  -3.19    -58.16   -0.87     0 gcells    n/a n/a
 ``moira_duc`` run G       GDS           -1.61    -17.85   -0.73     0 gcells    0   4,858,566
+``moira_duc`` G, repaired GDS           -0.14    -0.74    -0.10     0 gcells    0   4,871,675
+``moira_duc`` run H       global route  -2.37    -77.98   -0.76     0 gcells    n/a n/a
+``moira_duc`` H, round 1  GDS           -1.05    -5.52    +0.12     0 gcells    0   4,883,895
+``moira_duc`` H, round 2  GDS           +0.02    0.00     +0.15     0 gcells    0   4,884,416
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
 row, whose WNS, TNS and hold are read at global route. Runs D and E stopped at global routing on
-their overflow, so their setup and hold are the clock tree's. The run F and G rows are read at global
-route and from the flow's extraction at the finish stage. Runs A to G are in ``moira_duc_route.rst``; the second
+their overflow, so their setup and hold are the clock tree's. The run F, G and H rows are read at global
+route and from the flow's extraction at the finish stage; the repaired rows follow the repair stage
+on the routed database (one round over run G, two in run H). Runs A to H are in ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.
 
