@@ -102,3 +102,47 @@ scan input          1 and 2  0 (hold)  -0.089 ns
 
 The ``lane_ctl`` and ``win_valid`` misses of run C are gone, and so are the scan input setup and
 scan output hold misses. The run logs are not committed.
+
+Run H
+-----
+
+``tests/flat/flat_timing.tcl`` ran in both modes at the slow and fast corners on run H's final
+netlists (after the second repair round), with the parasitics that the sign-off command extracted
+from run H's top and from the lane (the lane's routed database is unchanged since lane route 3).
+
+=========== ============== ============= ============
+Mode, corner Setup (ns)    TNS (ns)      Hold (ns)
+=========== ============== ============= ============
+func, slow  -0.325         -3.371        +0.060
+func, fast  +2.169         0             +0.014
+shift, slow +14.532        0             +0.060
+shift, fast +15.392        0             +0.014
+=========== ============== ============= ============
+
+The worst setup path is the one that the sign-off command also reports, from
+``u_segment.u_resampler.p_rem[1]`` into ``p_rem[12]``, inside the top; the script reads it 0.26 ns
+worse than the sign-off run, with the kit's copy of the cell Liberty (see the README's known
+weaknesses). Every boundary path meets at both corners. At the slow corner, func mode, setup and
+hold slack at the boundaries are:
+
+=========== ================ ================ ================ ================
+Boundary    Lane 0 (ns)      Lane 1 (ns)      Lane 2 (ns)      Lane 3 (ns)
+=========== ================ ================ ================ ================
+window      +3.716 / +1.953  +3.352 / +1.980  +2.653 / +2.126  +2.386 / +2.812
+exchange    +3.614 / +0.836  +3.614 / +0.836  +3.614 / +0.519  +3.614 / +0.519
+IF out      +4.190 / +1.332  +3.935 / +2.306  +3.805 / +2.603  +4.975 / +1.278
+lane_ctl    +4.250 / +1.883  +3.815 / +2.142  +3.479 / +2.371  +2.918 / +2.937
+resets      +5.182 / +2.075  +4.627 / +2.545  +4.497 / +2.629  +3.861 / +3.264
+ring        +42.87 / +0.928  +43.19 / +1.006  +43.08 / +1.179  +43.08 / +1.050
+scan        +3.976 / +0.908  +4.100 / +0.775  +4.236 / +0.783  +3.927 / +0.876
+=========== ================ ================ ================ ================
+
+At the fast corner the tightest boundary hold is +0.210 ns, on the exchange between lanes 2 and 3.
+Two lane budgets break: exchange slot 0 output hold at lane 3 (``xchg_w_out[12]``) by 0.087 ns at
+the slow corner and 0.003 ns at the fast corner, and scan output hold at lane 2 (``scan_out[0]``)
+by 0.043 ns at the fast corner. The scan input budgets of lanes 1 and 2, broken in run F, now
+hold (+0.097 and +0.103 ns at the fast corner). The run logs are not committed.
+
+The clean-checkout run of commit ``3b1c022`` (see ``moira_duc_signoff.rst``) read setup -1.962 ns
+(TNS -77.34 ns) and hold -0.942 ns at the slow corner and hold -0.817 ns at the fast corner, with 5
+lane budgets broken; its top had no repair stage.

@@ -132,3 +132,74 @@ at ``scan_out[6]``, which comes from lane 3's scan output, and the clock buffer 
 on whose net the DAC registers' leaf schedule in ``flow/scripts/macro_clock.tcl`` hung seven tap
 buffers beside the two of the tree; the schedule does not yet look at a node's fanout. ``signoff/pending`` carries run G's
 figures for slack, clocks and electrical.
+
+make signoff from a clean checkout
+----------------------------------
+
+Commit ``3b1c022`` was cloned into an empty folder with an empty build folder and built by
+``make signoff THREADS=8``, which ran both levels from synthesis to GDS and views, the sign-off
+command on both levels and the project's own checks (``tests/signoff.sh``). The flow of that commit
+is run G's: no repair stage on the routed database. The clone had no sibling lock folder, so the
+lock check reads N/A there. The top's stages took 38 s (synthesis), 19 minutes (placement), 7
+minutes (clock tree) and 60 minutes (routing, beside another top routing on the same machine); the
+top's sign-off run took about 105 minutes with four jobs, 103 of them in the deck.
+
+``duc_lane`` gives ``SIGNOFF PASS duc_lane: 28 passed; not applicable: lock, frozen, rebuilt,
+levels, goals, faults``, the lane's first pass from a clean checkout. Its routed database is
+identical, byte for byte, to that of the lane in the main build folder.
+
+The top ends ``SIGNOFF OPEN moira_duc (not signed off): 25 passed; open: antenna, slack, clocks,
+electrical, record``. The deck, LVS, routing, crossings and IR checks pass. Its placement differs
+from run G's, and the open checks read:
+
+============= ================================================================================
+Check         Commit ``3b1c022`` from a clean checkout
+============= ================================================================================
+slack         setup -1.878 ns (131 of 8,445 endpoints, ``u_segment.row_b[2]`` into bank 2's
+              address), hold -0.911 ns at the slow corner (208 endpoints, bank 4 write data into
+              its SRAM), -0.784 ns at the fast corner (364 endpoints, capture registers into the
+              holding registers' scan inputs); output hold -0.079 ns at ``scan_out[6]``
+clocks        clock pin slew 282.47 ps at ``u_ring.return_commit``, 10 of 3,533 pins over 150 ps
+electrical    238 slew and 95 capacitance misses at the slow corner; ``clkbuf_5_23_1_core_clk_regs``
+              drives 9 clock pins against 8
+antenna       7 nets, the worst ratio 245.40 at ``u_segment.capture[470]`` on Metal2
+record        no row for the top in ``runs/signoff.csv``
+============= ================================================================================
+
+Of the project's own checks, the scan shift simulation of both levels, the four-state check and
+the latency bench on the RTL and on the final netlists passed, and so did the floorplan check of
+both levels and both checks' bad-input cases. Flat timing failed in all four runs (setup -1.962 ns
+and hold -0.942 ns, func mode, slow corner), and the bus plan check failed at both levels (the
+lane's slot 1 feedthroughs, and repeater spans over 500 um at the top). ``make signoff`` therefore
+ended ``signoff: FAILED`` with exit status 2, after 4 hours 46 minutes.
+
+Sign-off run of run H
+---------------------
+
+``signoff run signoff/moira_duc.toml -j 8 --out <own folder>`` ran on run H after its second
+repair round, in the trial build folder that holds it (the flow of commit ``09f8fcf``; the lane of
+lane route 3). That folder has no sibling lock folder, so the lock check reads N/A there.
+
+============= ================================================================================
+Check         Run H, second repair round
+============= ================================================================================
+slack         setup -0.068 ns at the slow corner, 3 of 8,445 endpoints (0.156 ns in all),
+              ``u_segment.u_resampler.p_rem[1]`` into ``p_rem[12]``; hold and output hold met
+              at every corner in both modes
+clocks        clock pin slew 161.72 ps at ``u_ring.core_alive``, 2 of 3,533 pins over 150 ps
+electrical    29 slew and 31 capacitance misses at the slow corner (worst ``place14887/A``
+              3.274 ns against 2.507 ns, ``u_segment.capture[139]/Q`` 818.2 fF against 600 fF);
+              2 and 13 at the typical corner, 0 and 1 at the fast corner; no fanout miss
+antenna       no net over the ratio; the check failed only on its stale open row, now removed
+ir            pass, static: 0.17% on VDD and 0.15% on VSS with ideal supplies at the TopMetal2
+              pins
+other         design, size, structure, crossings, equiv, placement, bench, grid, parasitics,
+              corners, coverage, macros, constrained, exceptions, sdc, power, gatesim, routing,
+              rtl and mutants pass
+drc, lvs,     not finished when this record was written; the run's remaining checks are
+levels, goals read in the next record
+============= ================================================================================
+
+Against run G's timing group, setup moved from -2.392 ns to -0.068 ns, slow-corner hold from
+-0.741 ns to met, fast-corner hold from -0.612 ns to met, the output hold at ``scan_out[6]`` is
+met, and clock pins over 150 ps fell from 9 to 2. The pending list carries run H's figures.

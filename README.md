@@ -7,22 +7,18 @@ rational ratio from 2 to 64, mixes them to a real IF and equalizes the result, a
 segment memory, the resampler, the register ring and four copies of one hardened lane partition,
 `duc_lane`, each with a Farrow interpolator, an NCO with its own SRAM table, a mixer and an equalizer.
 
-![The top after routing, run G](runs/images/moira_duc_route_g.png)
+![The top after routing and two repair rounds, run H](runs/images/moira_duc_route_h.png)
 
-The design is not signed off. The lane partition gives SIGNOFF PASS on its own. The top has been
-taken to GDS several times. The latest run through the whole sign-off command, F, passes the deck and LVS and reads setup
--2.508 ns and hold -2.939 ns at the slow corner in the sign-off run (run C read -5.297 ns and
--1.468 ns). Run F's clock tree builder had pushed buffers to the edges of the macros, and the
-holding registers' gated clocks reached 2.1 ns of slew. The flow now builds the tree without that
-obstruction avoidance (run G): on the flow's own extraction run G reads setup -1.61 ns and hold
--0.73 ns against run F's -1.73 ns and -2.78 ns, and 9 clock pins over 150 ps against 127. Run G
-has been through the sign-off command's timing group only, which reads setup -2.392 ns and hold
--0.741 ns at the slow corner. The worst paths left run through long nets
-that the route stage leaves unbuffered, since it skips the repair after global routing, and
-through window selection logic that global placement put in both SRAM pin channels, so that its
-nets cross a bank row. The RTL is frozen,
-and the specification gives the outlines that go with it. What is closed and what is open is
-listed below and in `signoff/pending`.
+The design is not signed off. The lane partition gives SIGNOFF PASS on its own, also from a clean
+checkout by `make signoff`. The top has been taken to GDS several times. Its latest run, H, adds a
+repair stage on the routed database, run in two rounds, and moves clock leaf buffers that the tree
+left far from their registers. The sign-off command over run H reads setup -0.068 ns at the slow
+corner (3 of 8,445 endpoints), meets hold at every corner, and leaves 2 clock pins over the slew
+limit of 150 ps and 29 slew and 31 capacitance misses at the slow corner (run G: setup -2.392 ns,
+hold -0.741 ns, 9 clock pins, 212 and 81). Flat timing across both levels reads setup -0.325 ns at the slow corner and meets hold at both
+corners. The RTL is frozen, and the
+specification gives the outlines that go with it. What is closed and what is open is listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,9 +28,9 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
-| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run F |
-| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run F |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/duc_lane_signoff.rst`, rerun with the bench of commit `d846c1d` |
+| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run H |
+| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run H |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout by `make signoff` | `runs/moira_duc_signoff.rst`, commit `3b1c022` |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.423 ns (estimate) | lane route 3 |
 | Lane hold slack, every corner | at least 0 | +0.054 ns (estimate) | lane route 3 |
 | Lane static IR drop | 2.0% | 0.12%, ideal supplies at its pins | lane route 3 |
@@ -43,53 +39,53 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, 5 antenna nets, no deck fault, LVS match | top run F |
-| Top setup and hold, sign-off | at least 0 | setup -2.508 ns (slow), hold -2.939 ns (slow) and -1.818 ns (fast) (estimate) | `signoff run`, top run F |
-| Top setup and hold, sign-off timing group | at least 0 | setup -2.392 ns (slow), hold -0.741 ns (slow) and -0.612 ns (fast) (estimate) | `signoff run --only timing`, top run G |
-| Top setup and hold, flow extraction | at least 0 | setup -1.61 ns, TNS -17.85 ns, hold -0.73 ns (estimate) | `runs/moira_duc_route.rst`, top run G |
-| Top clock pin slew, typical corner | 150 ps | 9 of 3,549 pins over, worst 241 ps (flow extraction, estimate) | `flow/scripts/clock_slew.tcl`, top run G |
-| Top setup and hold, flat, both corners | at least 0 | setup -2.641 ns (slow) and +2.285 ns (fast), hold -3.023 ns and -1.882 ns (estimate); every boundary path meets | `runs/flat_timing.rst`, top run F |
-| Top static IR drop | 1.0% | 0.28% on VDD and 0.22% on VSS, ideal supplies at the TopMetal2 pins | `signoff run`, top run F |
-| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run F |
+| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, no antenna net (sign-off); the deck and LVS of run H not yet read (run F: no deck fault, LVS match) | top run H |
+| Top setup and hold, sign-off | at least 0 | setup -0.068 ns (slow, 3 endpoints), hold met at every corner (estimate) | `signoff run`, top run H |
+| Top slew and capacitance, sign-off | within Liberty's limits | 29 pins over slew, 31 over capacitance at the slow corner (estimate) | `signoff run`, top run H |
+| Top setup and hold, flow extraction | at least 0 | setup +0.02 ns, hold +0.15 ns (estimate) | `runs/moira_duc_route.rst`, top run H |
+| Top clock pin slew, typical corner | 150 ps | 2 of 3,533 pins over, worst 161.72 ps (estimate) | `signoff run`, top run H |
+| Top setup and hold, flat, both corners | at least 0 | setup -0.325 ns (slow) and +2.169 ns (fast), hold +0.060 ns and +0.014 ns (estimate); every boundary path meets | `runs/flat_timing.rst`, top run H |
+| Top static IR drop | 1.0% | 0.17% on VDD and 0.15% on VSS, ideal supplies at the TopMetal2 pins | `signoff run`, top run H |
+| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run H |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | lane route 3 |
 
 ## Closed and open
 
 Closed: the specification, the reference model and a bench of twelve runs that all pass on the RTL;
-the lane partition from RTL to GDS with SIGNOFF PASS; the scan shift simulation of both levels, the
+the lane partition from RTL to GDS with SIGNOFF PASS, also from a clean checkout; top hold at
+every corner in the sign-off run and in flat timing (run H); the scan shift simulation of both levels, the
 four-state reset check and the floorplan check; the latency bench on the RTL and on layout
 netlists; the bus plan check and the flat timing script, each shown to fail on bad inputs; CI
-(`make ci`).
+(`make ci`, passed on commit `f5fc2fc` from a fresh clone with an empty home folder).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's timing. Global placement puts the window selection in the SRAM pin channels, and its
-  nets between the two channels go round a bank row. Holding it in the gather column met timing at
-  the clock tree (run E, setup -0.17 ns) but could not be routed, because 381 nets and 12 clock
-  nets join the two pin channels and the column has no room left for their detours. Splitting
-  those nets at each pin channel's mouth did not help in a trial. The column's routing demand has
-  to be measured gcell by gcell next.
-- Slew and capacitance on long nets. The top skips the repair after global routing, since it drew
-  a net across the middle bank rows in run F, and a trial over run G's tree stopped with the global
-  router's congestion error. Run G's worst setup path runs through such a net, a `sg13g2_buf_1`
-  (`place12733`) driving 0.72 pF with 4.54 ns of slew. These nets need buffering that knows the bank rows, before routing or as an
-  engineering change on the routed database.
-- Hold into the holding registers' scan inputs from the capture registers (-0.73 ns in run G, flow
-  extraction), which the route stage does not repair.
-- Clock pin slew: 9 pins over 150 ps in run G, worst 240.05 ps at `ring_out_data[2]` (sign-off
-  timing group; run F read 127 pins and 2,117.7 ps), and one clock buffer with a fanout of 9
-  against 8, on which the DAC registers' leaf schedule (`flow/scripts/macro_clock.tcl`) hung seven
-  tap buffers; the schedule does not yet look at a node's fanout.
-- Output hold at `scan_out[6]`, from lane 3's scan output, -0.091 ns at the typical corner in run G.
-- The top's sign-off misses listed in `signoff/pending` and `runs/moira_duc_signoff.rst`. In run F
-  the deck, LVS, routing and crossing checks pass, after the floorplan cut the rows clear of the
-  macros and parted the middle bank rows. Slack, clock slew, slew and capacitance, and 5 antenna
-  nets stay open.
-- `make signoff` has not yet been run from a clean checkout. The top's runs D to F were run stage
-  by stage with the flow's own scripts, outside make.
-- The bus plan items that its check reports (the lane's slot 1 feedthroughs have no port buffers,
-  and a few repeater spans at the top).
+- The top's setup at the slow corner: -0.068 ns on 3 endpoints inside the resampler in run H. The
+  repair stage repairs on the flow's extraction, which reads the kit's nominal RC; the sign-off
+  command scales capacitance by 1.12 at the slow corner and sets its own via resistances, so it
+  reads slower. A repair round on the sign-off command's own parasitics is the next step.
+- Slew and capacitance: 29 and 31 pins at the slow corner in run H, on nets that the repair stage's
+  20% margin did not cover on the scaled capacitance, the worst ``u_segment.capture[139]`` driving
+  818.2 fF against 600 fF.
+- Clock pin slew: 2 pins over 150 ps in run H, worst 161.72 ps at ``u_ring.core_alive``.
+- The window selection still sits in both SRAM pin channels, so its nets cross a bank row. Holding
+  it in the gather column met timing at the clock tree (run E) but could not be routed.
+- Flat timing: setup -0.325 ns at the slow corner in run H, on the same resampler path, and two
+  lane port budgets broken by hold (exchange slot 0 output at lane 3 by 0.087 ns, scan output at
+  lane 2 by 0.043 ns); every boundary path meets.
+- `make signoff` has run once from a clean checkout, at commit `3b1c022`, which had no repair
+  stage yet: the lane gave SIGNOFF PASS, the top SIGNOFF OPEN (setup -1.878 ns, hold -0.911 ns),
+  and flat timing and the bus plan check failed, so the target ended in failure after 4 hours 46
+  minutes (`runs/moira_duc_signoff.rst`). Run H was built by make in the main build folder up to
+  its first repair round; its second round ran in a trial build folder with the same script, and
+  the flow of the current commit, which runs both rounds, has not yet been run from a clean
+  checkout.
+- The bus plan items that its check reports: the lane's slot 1 feedthroughs have no port buffers,
+  and five repeater spans of 500 to 513 um at the top in run H.
+- The stricter antenna deck that the kit's rules allow (a driver joined only by a higher metal
+  counted as no diode) has not been run on the top's GDS; the sign-off command's antenna check
+  passes run H but cannot see the lanes' inputs, whose abstract has no gate area.
 
 ## Using the repository
 
