@@ -110,14 +110,14 @@ Run H
 netlists (after the second repair round), with the parasitics that the sign-off command extracted
 from run H's top and from the lane (the lane's routed database is unchanged since lane route 3).
 
-=========== ============== ============= ============
-Mode, corner Setup (ns)    TNS (ns)      Hold (ns)
-=========== ============== ============= ============
-func, slow  -0.325         -3.371        +0.060
-func, fast  +2.169         0             +0.014
-shift, slow +14.532        0             +0.060
-shift, fast +15.392        0             +0.014
-=========== ============== ============= ============
+============ ============== ============= ============
+Mode, corner Setup (ns)     TNS (ns)      Hold (ns)
+============ ============== ============= ============
+func, slow   -0.325         -3.371        +0.060
+func, fast   +2.169         0             +0.014
+shift, slow  +14.532        0             +0.060
+shift, fast  +15.392        0             +0.014
+============ ============== ============= ============
 
 The worst setup path is the one that the sign-off command also reports, from
 ``u_segment.u_resampler.p_rem[1]`` into ``p_rem[12]``, inside the top; the script reads it 0.26 ns

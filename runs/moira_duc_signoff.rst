@@ -196,8 +196,8 @@ ir            pass, static: 0.17% on VDD and 0.15% on VSS with ideal supplies at
 other         design, size, structure, crossings, equiv, placement, bench, grid, parasitics,
               corners, coverage, macros, constrained, exceptions, sdc, power, gatesim, routing,
               rtl and mutants pass
-drc, lvs,     not finished when this record was written; the run's remaining checks are
-levels, goals read in the next record
+remaining     drc, lvs, levels, goals, faults and record had not finished when this record
+              was written
 ============= ================================================================================
 
 Against run G's timing group, setup moved from -2.392 ns to -0.068 ns, slow-corner hold from
