@@ -66,9 +66,12 @@ Open, each with its figure in `signoff/pending`:
   command scales capacitance by 1.12 at the slow corner and sets its own via resistances, so it
   reads slower. A repair round on the sign-off command's own parasitics is the next step.
 - Slew and capacitance: 29 and 31 pins at the slow corner in run H, on nets that the repair stage's
-  20% margin did not cover on the scaled capacitance, the worst ``u_segment.capture[139]`` driving
+  20% margin did not cover on the scaled capacitance, the worst `u_segment.capture[139]` driving
   818.2 fF against 600 fF.
-- Clock pin slew: 2 pins over 150 ps in run H, worst 161.72 ps at ``u_ring.core_alive``.
+- Clock pin slew: 2 pins over 150 ps in run H, worst 161.72 ps at `u_ring.core_alive`. That
+  register and `iq_ready` hang straight from `clkbuf_6_14_0_core_clk_regs`, a tree node whose
+  other loads are four leaf buffers up to about 900 um apart; the leaf relocation moves only
+  buffers that drive no other buffer, so it leaves such a node in place.
 - The window selection still sits in both SRAM pin channels, so its nets cross a bank row. Holding
   it in the gather column met timing at the clock tree (run E) but could not be routed.
 - Flat timing: setup -0.325 ns at the slow corner in run H, on the same resampler path, and two
