@@ -197,7 +197,12 @@ other         design, size, structure, crossings, equiv, placement, bench, grid,
               corners, coverage, macros, constrained, exceptions, sdc, power, gatesim, routing,
               rtl and mutants pass
 remaining     drc, lvs, levels, goals, faults and record had not finished when this record
-              was written
+              was written, after 2 hours; LVS had extracted the layout. The deck's back-end
+              report, written by then, lists 2,054 Metal1 pin shapes off the 5 nm grid at the
+              top level along y = 140 to 150 um (for example x = 4,839.421 um), which the
+              clean-checkout run's report does not have, beside the 806 ``M1.b`` items that
+              both runs list and that its passing deck check accepted; their source was not
+              traced
 ============= ================================================================================
 
 Against run G's timing group, setup moved from -2.392 ns to -0.068 ns, slow-corner hold from

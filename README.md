@@ -39,7 +39,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, no antenna net (sign-off); the deck and LVS of run H not yet read (run F: no deck fault, LVS match) | top run H |
+| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, no antenna net (sign-off); the deck and LVS of run H not finished, and its deck report lists 2,054 Metal1 pin shapes off grid (clean checkout of `3b1c022`: deck and LVS pass) | top run H |
 | Top setup and hold, sign-off | at least 0 | setup -0.068 ns (slow, 3 endpoints), hold met at every corner (estimate) | `signoff run`, top run H |
 | Top slew and capacitance, sign-off | within Liberty's limits | 29 pins over slew, 31 over capacitance at the slow corner (estimate) | `signoff run`, top run H |
 | Top setup and hold, flow extraction | at least 0 | setup +0.02 ns, hold +0.15 ns (estimate) | `runs/moira_duc_route.rst`, top run H |
@@ -57,7 +57,7 @@ the lane partition from RTL to GDS with SIGNOFF PASS, also from a clean checkout
 every corner in the sign-off run and in flat timing (run H); the scan shift simulation of both levels, the
 four-state reset check and the floorplan check; the latency bench on the RTL and on layout
 netlists; the bus plan check and the flat timing script, each shown to fail on bad inputs; CI
-(`make ci`, passed on commit `f5fc2fc` from a fresh clone with an empty home folder).
+(`make ci`, passed on commit `cae4c2d` from a fresh clone with an empty home folder).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -84,6 +84,9 @@ Open, each with its figure in `signoff/pending`:
   its first repair round; its second round ran in a trial build folder with the same script, and
   the flow of the current commit, which runs both rounds, has not yet been run from a clean
   checkout.
+- The deck and LVS on run H: not finished when run H was recorded. The deck's back-end report
+  lists 2,054 Metal1 pin shapes off the 5 nm grid along y = 140 to 150 um at the top level, which
+  the clean-checkout run does not have; their source is not yet traced.
 - The bus plan items that its check reports: the lane's slot 1 feedthroughs have no port buffers,
   and five repeater spans of 500 to 513 um at the top in run H.
 - The stricter antenna deck that the kit's rules allow (a driver joined only by a higher metal
