@@ -201,8 +201,10 @@ remaining     drc, lvs, levels, goals, faults and record had not finished when t
               report, written by then, lists 2,054 Metal1 pin shapes off the 5 nm grid at the
               top level along y = 140 to 150 um (for example x = 4,839.421 um), which the
               clean-checkout run's report does not have, beside the 806 ``M1.b`` items that
-              both runs list and that its passing deck check accepted; their source was not
-              traced
+              both runs list and that its passing deck check accepted. The shapes lie in the
+              kit's SRAM subcells (``RM_IHPSG13_1P_BLDRV`` and two others) of the lanes' NCO
+              SRAM; the lane GDS of both runs holds the same 4 off-grid pin shapes there, so
+              why only run H's report lists them is not known
 ============= ================================================================================
 
 Against run G's timing group, setup moved from -2.392 ns to -0.068 ns, slow-corner hold from

@@ -86,7 +86,9 @@ Open, each with its figure in `signoff/pending`:
   checkout.
 - The deck and LVS on run H: not finished when run H was recorded. The deck's back-end report
   lists 2,054 Metal1 pin shapes off the 5 nm grid along y = 140 to 150 um at the top level, which
-  the clean-checkout run does not have; their source is not yet traced.
+  the clean-checkout run does not have. They lie in the kit's SRAM subcells of the lanes' NCO
+  SRAM, whose shapes are the same in both runs' lane GDS; why only run H's report lists them is
+  not yet known.
 - The bus plan items that its check reports: the lane's slot 1 feedthroughs have no port buffers,
   and five repeater spans of 500 to 513 um at the top in run H.
 - The stricter antenna deck that the kit's rules allow (a driver joined only by a higher metal
