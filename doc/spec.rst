@@ -386,6 +386,12 @@ clock pins are scheduled about 0.8 ns earlier than their registers at both level
 macros' input hold of about 1.0 ns at the slow corner without delay cells and gives the read path,
 whose clock-to-output is 6.42 ns at the slow corner, the same margin back.
 
+The resampler's position loop is the top's deepest logic: the remainder update is about 31 gates
+from ``p_rem`` back into ``p_rem``. Its registers (``p_rem``, ``first_sample``, ``read_word`` and
+the lane remainders, 94 flip-flops) hang on one subtree of their own, rooted at the tree node that
+keeps their mean arrival. Launch and capture then share the tree down to that subtree, so the loop
+sees neither skew between the tree's halves nor the 5% derates on their unshared insertion delay.
+
 Every flip-flop is on a scan chain. Each level has separate chains for ``core_clk`` and ``ring_clk``.
 No chain ends on the first stage of a synchronizer. In ``shift`` mode both clocks run at 50 ns, and
 ``test_mode`` holds every reset synchronizer transparent. Wide enables (holding registers, staging

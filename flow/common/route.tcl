@@ -61,8 +61,12 @@ check_overflow $out/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
 
-# Repair antennas by diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Repair antennas by jumpers and diodes, or as the block's setup limits it
+set antenna_args {}
+if {[info exists global_route_antenna_args]} {
+    set antenna_args $global_route_antenna_args
+}
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 {*}$antenna_args
 check_antennas -report_file $out/reports/5_1_antenna.rpt
 
 # Fill the rows before detailed routing, without decap cells

@@ -57,9 +57,11 @@ proc gather_register_clocks {clock registers tap_cell prefix} {
         error "clock: no register to gather on $clock"
     }
     set wanted [expr {$sum / [llength $kept]}]
-    set old_nets [lsort -unique [lmap register $kept {[$register findITerm CLK] getNet}]]
+    # Nets go by name from here on, since their handles sort differently in every session and the
+    # order of removal sets the database order that legalization follows.
+    set old_nets [lsort -unique [lmap register $kept {[[$register findITerm CLK] getNet] getName}]]
     set ancestors {}
-    set net [lindex $old_nets 0]
+    set net [$block findNet [lindex $old_nets 0]]
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength $ancestors] < 60} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -112,8 +114,9 @@ proc gather_register_clocks {clock registers tap_cell prefix} {
     # remove the buffers left without loads, up the tree
     set nets $old_nets
     while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        if {[net_load_count $net] > 0 || [llength [$net getBTerms]] > 0} {
+        set nets [lassign $nets net_name]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [net_load_count $net] > 0 || [llength [$net getBTerms]] > 0} {
             continue
         }
         foreach iterm [$net getITerms] {
@@ -122,7 +125,7 @@ proc gather_register_clocks {clock registers tap_cell prefix} {
             [$inst findITerm A] disconnect
             odb::dbInst_destroy $inst
             if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} {
-                lappend nets $input
+                lappend nets [$input getName]
             }
         }
         odb::dbNet_destroy $net

@@ -29,3 +29,9 @@ foreach inst [$block getInsts] {
 add_edge_diodes lane_diode $pins
 
 source flow/moira_duc/layers.tcl
+
+# Repair antennas at global route by jumpers alone. In run K the diodes moved cells on a net from
+# one SRAM pin channel to the next, whose 3.5 mm route round the bank array the incremental route
+# could not find again, so it crossed a bank with no capacity and stopped (GRT-0232). Detailed
+# routing's own antenna repair places the diodes.
+set global_route_antenna_args -jumper_only
