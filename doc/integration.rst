@@ -22,8 +22,9 @@ Parasitics         ``moira_duc/6_final.spef``                 ``duc_lane/6_final
 Constraints        ``flow/constraints/moira_duc.MODE.sdc``    ``flow/constraints/duc_lane.MODE.sdc``
 ================== ========================================== ==========================================
 
-CORNER is ``slow``, ``typ`` or ``fast``, and MODE is ``func`` or ``shift``. The top's views are not
-built yet, because the top has not been routed.
+CORNER is ``slow``, ``typ`` or ``fast``, and MODE is ``func`` or ``shift``. ``make views`` writes
+both levels' views from their routed databases. The top is not signed off yet (see the README), so
+its views serve integration trials only.
 
 Each timing view is written in a session with one corner loaded. With several corners loaded, the
 fast view would get the slow clock-to-output and hide hold misses above it.

@@ -183,3 +183,44 @@ lanes 1 and 2 by 0.088 and 0.041 ns at the fast corner. The run logs are not com
 The clean-checkout run of commit ``3b1c022`` (see ``moira_duc_signoff.rst``) read setup -1.962 ns
 (TNS -77.34 ns) and hold -0.942 ns at the slow corner and hold -0.817 ns at the fast corner, with 5
 lane budgets broken; its top had no repair stage.
+
+Run K
+-----
+
+``tests/flat/flat_timing.tcl`` ran in both modes at the slow and fast corners on run K's final
+netlists, with the parasitics that the sign-off command's timing group extracted from run K's top
+(``signoff run --only timing``, own output folder) and, as for run J, the lane's own run in the
+main build folder, whose lane databases run K left unchanged.
+
+============ ============== ============= ============
+Mode, corner Setup (ns)     TNS (ns)      Hold (ns)
+============ ============== ============= ============
+func, slow   -0.644         -8.228        +0.057
+func, fast   +2.165         0             +0.012
+shift, slow  +14.572        0             +0.057
+shift, fast  +15.388        0             +0.012
+============ ============== ============= ============
+
+The remainder loop, which set run J's figure, is no longer among the worst paths. The worst setup
+path now runs from ``u_segment.recip[5]`` into ``u_segment.u_gather.products[118]``, the path that
+the sign-off command reads at -0.385 ns with the flow platform's cell Liberty (see
+``moira_duc_route.rst`` for its cause). Every boundary path meets; the tightest are setup +2.600 ns
+(window, lane 3, slow corner) and hold +0.197 ns (ring, lane 0, fast corner). At the slow corner,
+func mode:
+
+=========== ================ ================ ================ ================
+Boundary    Lane 0 (ns)      Lane 1 (ns)      Lane 2 (ns)      Lane 3 (ns)
+=========== ================ ================ ================ ================
+window      +3.930 / +1.842  +3.544 / +2.031  +3.188 / +2.280  +2.600 / +2.848
+exchange    +3.586 / +0.867  +3.586 / +0.845  +3.586 / +0.522  +3.586 / +0.522
+IF out      +4.533 / +1.879  +3.449 / +2.338  +3.993 / +2.442  +4.561 / +1.394
+lane_ctl    +4.789 / +1.848  +4.078 / +2.065  +3.812 / +2.349  +3.187 / +2.937
+resets      +4.607 / +2.580  +4.359 / +2.778  +4.270 / +2.825  +3.408 / +3.663
+ring        +43.18 / +0.775  +43.09 / +1.026  +43.02 / +1.180  +43.02 / +0.813
+scan        +3.961 / +1.154  +4.052 / +0.796  +4.192 / +0.813  +3.885 / +1.164
+=========== ================ ================ ================ ================
+
+Two lane budgets break, both output hold: exchange slot 0 at lane 3 (``xchg_w_out[12]``) by
+0.086 ns at the slow corner and 0.003 ns at the fast corner, and scan output (``scan_out[0]``) at
+lane 2 by 0.048 ns at the fast corner. Lane 1's scan output, which broke its budget in run J, now
+meets it. The run logs are not committed.

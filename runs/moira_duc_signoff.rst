@@ -292,3 +292,60 @@ netlists, the floorplan check passed 45 of 45, the bus plan check failed 5 of 10
 repeater spans as run H), and ``flow/scripts/clock_slew.tcl`` found no clock pin over 150 ps at
 the typical corner (worst 83 ps at ``dac_data[60]``). Flat timing is in ``flat_timing.rst``.
 
+
+The stricter antenna deck on run J
+----------------------------------
+
+The sign-off command's antenna check reads the routed database, in which the lanes' abstract has
+no gate area, and the kit's deck counts a gate as protected when a diode joins its net only on a
+higher metal. A copy of the kit's ``antenna.drc`` that counts such a diode as absent (the sed edit
+that ``signoff help closing`` gives) ran on run J's GDS with KLayout in batch mode, one thread, in
+about 40 minutes. It flagged 5 gates on 2 nets, all under Ant.b (cumulative metal to gate area
+without a diode, limit 200):
+
+=========================================== ================ ====================================
+Gate position (um)                          Ratio            Where
+=========================================== ================ ====================================
+(1618.2, 990.9) and (1618.2, 992.9)         203.67           the gather column, top cells
+(2040.7, 322.2), (2041.2, 322.2), (2041.2,  200.23           inside ``u_lane0``, near its south
+323.8)                                                       edge, on a net from the top
+=========================================== ================ ====================================
+
+Both ratios are within 2% of the limit. The check has not been run on a later run, and nothing in
+the flow runs it.
+
+Run K from a clean checkout
+---------------------------
+
+Commit ``f253143`` was cloned into an empty folder with an empty build folder, and ``make signoff
+THREADS=8`` started there beside run K's first attempt in the main build folder, each pinned to
+cores of its own. The clone was fast-forwarded to ``28b88f4`` and then to ``08292fc`` before the
+stages that those commits change had started; the commits differ from ``f253143`` only in the
+top's clock, routing and edit scripts and the lane's routing script, so every stage ran on the same
+inputs as in a clean checkout of ``08292fc``. Stage by stage, the clone's results equal the main
+build folder's:
+
+=========================================== ==================================================
+Result                                      Clone against main build folder
+=========================================== ==================================================
+lane, ``1_synth.v`` to ``6_final.odb``      identical files (MD5); routing ran twice in each
+                                            folder, with the same database each time
+lane views (LEF, three Liberty files)       identical files
+lane ``6_final.gds``                        same layout (KLayout's layout compare); the files
+                                            differ in the GDS time stamps alone
+top ``1_synth.v``, ``2_floorplan.odb``,     identical files
+``3_place.odb``, ``4_cts.odb``
+top ``5_route.odb``, ``5_repair_1.odb``,    identical files
+``5_repair.odb``, ``6_final.odb``
+top ``6_final.v``, ``6_final.def``, views   identical files
+top ``6_final.spef``                        differs in its ``*DATE`` line alone
+top ``6_final.gds``                         same layout; time stamps differ
+=========================================== ==================================================
+
+Before the subtree's removal order went by net name (commit ``28b88f4``), the two folders' clock
+stage databases differed, and with ``08292fc`` they are equal. Both levels now repeat exactly from
+a clean checkout, so the sign-off run in the main build folder stands for the clone's databases
+too. In the clone, ``tests/signoff.sh`` gave ``SIGNOFF PASS duc_lane: 28 passed`` for the lane; its top sign-off was stopped as it began, because two top sign-off runs side by side
+exceed the machine's memory, and the project's checks after it did not run there. The clone's
+two invocations of ``make signoff`` took 3 hours 0 minutes to the top's views, counting the first
+attempt's stop and the second lane routing, and the lane's sign-off 21 minutes.

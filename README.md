@@ -7,21 +7,23 @@ rational ratio from 2 to 64, mixes them to a real IF and equalizes the result, a
 segment memory, the resampler, the register ring and four copies of one hardened lane partition,
 `duc_lane`, each with a Farrow interpolator, an NCO with its own SRAM table, a mixer and an equalizer.
 
-![The top after routing and two repair rounds, run J](runs/images/moira_duc_route_j.png)
+![The top after routing and two repair rounds, run K](runs/images/moira_duc_route_k.png)
 
 The design is not signed off. The lane partition gives SIGNOFF PASS on its own, also from a clean
-checkout by `make signoff`. The top has been taken to GDS several times. Its latest run, J, repairs
-the routed database in two rounds with the corners' scaled wire capacitance, stronger drivers and
-midpoint buffers for long routed nets, a leaf buffer for far clock pins and up to three antenna
-passes. The sign-off command over run J passed 27 checks, the deck and LVS among them, met setup
-(+0.0118 ns) and hold at every corner in both modes, and left one pin over the slew limit at the
-slow and typical corners and the record open; its verdict was SIGNOFF FAIL only because two pending
-rows that it closed were still listed (run H: setup -0.068 ns, 2 clock pins over 150 ps, 29 slew and
-31 capacitance misses). A trial second round of the current repair stage over run J's first round
-also cleared that pin, with nothing failing in the sign-off command's timing group. Flat timing
-across both levels reads setup -0.237 ns at the slow corner on the same resampler path, with the
-kit's Liberty, and meets hold at both corners. The RTL is frozen, and the specification gives the
-outlines that go with it. What is closed and what is open is listed below and in `signoff/pending`.
+checkout by `make signoff`. The top's latest run, K, is the first since run H to start from the
+floorplan, and both levels now repeat exactly from a clean checkout: every database, netlist and
+view of a clean clone equals the main build folder's. Run K hangs the resampler's position loop on
+a clock subtree of its own, which took the remainder loop that limited runs H to J off the list
+of worst paths, and repairs antennas at global routing by jumpers alone. Its sign-off run passes
+LVS, antenna, IR drop and clock checks among others, but setup misses by 0.385 ns at the slow corner on 17
+endpoints from `u_segment.recip[5]` into the gather's fraction products, and 10 pins over the slew
+limit and one over the capacitance limit remain on nets that the last repair round changed. The
+cause of the setup miss is the register tree's split, which runs through the gather column, so
+its launch and capture registers hang on different halves with 0.79 ns between their clock
+arrivals. Flat timing across both levels reads setup -0.644 ns on the same path with the kit's
+Liberty and meets hold at both corners. The RTL is frozen, and the specification gives the
+outlines that go with it. What is closed and what is open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -31,9 +33,9 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
-| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run J |
-| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run J |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout by `make signoff`; 29 checks in the main build folder | `runs/moira_duc_signoff.rst`, commit `3b1c022`, lane route 3 |
+| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run K |
+| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run K |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout by `make signoff`; 29 checks in the main build folder | `runs/moira_duc_signoff.rst`, commits `3b1c022` and `08292fc`, lane route 3 |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.423 ns (estimate) | lane route 3 |
 | Lane hold slack, every corner | at least 0 | +0.054 ns (estimate) | lane route 3 |
 | Lane static IR drop | 2.0% | 0.12%, ideal supplies at its pins | lane route 3 |
@@ -42,64 +44,66 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, no antenna net, deck and LVS pass (sign-off) | top run J |
-| Top setup and hold, sign-off | at least 0 | setup +0.0118 ns (slow), hold +0.128 ns (fast), met in both modes at every corner (estimate) | `signoff run`, top run J |
-| Top slew and capacitance, sign-off | within Liberty's limits | 1 pin over slew at the slow and typical corners, `wire16139/A` 2.977 ns against 2.507 ns; no capacitance or fanout miss (estimate) | `signoff run`, top run J |
-| Top setup and hold, flow extraction | at least 0 | setup +0.13 ns, hold +0.09 ns (estimate) | `runs/moira_duc_route.rst`, top run J |
-| Top clock pin slew, typical corner | 150 ps | 0 of 3,549 pins over, worst 83 ps (estimate) | `flow/scripts/clock_slew.tcl` and `signoff run`, top run J |
-| Top setup and hold, flat, both corners | at least 0 | setup -0.237 ns (slow) and +2.162 ns (fast), hold +0.060 ns and +0.014 ns (estimate); every boundary path meets | `runs/flat_timing.rst`, top run J |
-| Top static IR drop | 1.0% | 0.17% on VDD and 0.14% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run J |
-| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run J |
+| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, no antenna net, LVS passes (sign-off) | top run K |
+| Top setup and hold, sign-off | at least 0 | setup -0.385 ns at the slow corner in `func` (17 endpoints, TNS -3.184 ns), met at the other corners and in `shift`; hold +0.104 ns (estimate) | `signoff run`, top run K |
+| Top slew and capacitance, sign-off | within Liberty's limits | 10 pins over slew at the slow corner, worst `_23902_/A1` 4.425 ns against 2.507 ns; 1 pin over capacitance, `fanout22781/X` 666.2 fF against 300 fF; no fanout miss (estimate) | `signoff run`, top run K |
+| Top setup and hold, flow extraction | at least 0 | setup -0.26 ns, hold +0.03 ns (estimate) | `runs/moira_duc_route.rst`, top run K |
+| Top clock pin slew, typical corner | 150 ps | 0 of 3,549 pins over, worst 78 ps (estimate) | `flow/scripts/clock_slew.tcl` and `signoff run`, top run K |
+| Top setup and hold, flat, both corners | at least 0 | setup -0.644 ns (slow) and +2.165 ns (fast), hold +0.057 ns and +0.012 ns (estimate); every boundary path meets | `runs/flat_timing.rst`, top run K |
+| Top static IR drop | 1.0% | 0.19% on VDD and 0.13% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run K |
+| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run K |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | lane route 3 |
 
 ## Closed and open
 
 Closed: the specification, the reference model and a bench of twelve runs that all pass on the RTL;
-the lane partition from RTL to GDS with SIGNOFF PASS, also from a clean checkout; top hold at
-every corner in the sign-off run and in flat timing, top setup, clock pin slew, capacitance,
-fanout, antenna, deck and LVS in the sign-off run (run J); the scan shift simulation of both levels, the
-four-state reset check and the floorplan check; the latency bench on the RTL and on layout
-netlists; the bus plan check and the flat timing script, each shown to fail on bad inputs; CI
-(`make ci`, passed on commit `dd15c96` from a fresh clone with an empty home folder, in 16 minutes).
+the lane partition from RTL to GDS with SIGNOFF PASS, also from a clean checkout; repeatable
+builds of both levels, shown by a clean checkout whose every database, netlist and view equals
+the main build folder's (run K); top hold at every corner in the sign-off run and in flat timing;
+top clock pin slew, fanout, antenna and LVS in the sign-off run (run K); the scan shift simulation
+of both levels, the four-state reset check and the floorplan check; the latency bench on the RTL
+and on layout netlists; the bus plan check and the flat timing script, each shown to fail on bad
+inputs; CI (`make ci`, passed on commit `dd15c96` from a fresh clone with an empty home folder, in
+16 minutes).
 
 Open, each with its figure in `signoff/pending`:
 
-- Slew: one pin over the limit in run J, `wire16139/A` at 2.977 ns against 2.507 ns, on a 4.4 mm
-  route from the south of a bank row through the gather column and back north. Its driver reached
-  16x only in the last repair round, and a net then got its midpoint buffer a round later. The
-  repair stage now gives such a net both at once; a trial second round with it over run J's first
-  round cleared the pin, and the full flow has not run with it.
-- The top's setup rests on one path: the resampler's remainder, `p_rem[1]` into `p_rem[12]`, 31
-  gates deep, reads +0.0118 ns in run J, +0.0378 ns in run I and -0.064 ns in a trial round, as the
-  repair's changes around it move it. Its launch and capture registers hang on the two halves of
-  the core clock tree, which part right after the root, so the 5% derates act on about 4.5 ns of
-  unshared insertion delay on each side. Moving the tree's delay chains before its first split, or
-  a shallower remainder in synthesis, would give it margin.
+- Setup at the slow corner, -0.385 ns in run K's sign-off run on 17 endpoints, from
+  `u_segment.recip[5]` into the gather's fraction products, and -0.253 ns from `u_segment.row_b[0]`
+  into bank 6's address register. The register tree's first split runs through the gather column
+  (between x = 1,500 and 2,160 um, 974 registers hang on the east half and 548 on the west half), so these launch registers
+  get the clock 0.79 ns after their capture registers at the slow corner once routed and derated.
+  `recip[5]` also drives 306 fF. The resampler's loop had the same cause until run K gave it a
+  subtree of its own; the next step is to hang the whole gather column on one subtree, or to move
+  the split to the array's east edge.
+- Slew and capacitance: 10 pins over the slew limit at the slow corner (worst `_23902_/A1` at
+  4.425 ns against 2.507 ns, with its antenna diode) and `fanout22781/X` at 666.2 fF against
+  300 fF, on nets that the second repair round changed and timed without their wires. A trial
+  third round over run K is recorded in `runs/moira_duc_route.rst`.
 - The routes that cross a bank row: nets from the capture registers south of a bank row to loads
   north of it run 2 to 4.4 mm through the gather column. The placement does not see that detour,
-  and the repair stage buffers them after routing.
+  and the repair stage buffers them after routing. One such net stopped run K's first attempt when
+  the diodes' legalization made the incremental global route lose its detour, so the top now
+  repairs antennas at global routing by jumpers alone.
 - The window selection still sits in both SRAM pin channels, so its nets cross a bank row. Holding
   it in the gather column met timing at the clock tree (run E) but could not be routed.
-- Flat timing: setup -0.237 ns at the slow corner in run J, on the same resampler path with the
-  kit's Liberty, and three lane port budgets broken by output hold (exchange slot 0 at lane 3 by
-  0.087 ns, scan output at lanes 1 and 2 by 0.088 and 0.041 ns); every boundary path meets.
-- Repeatability: the top's floorplan stage placed some registers in the order of their database
-  handles, which change from one session to the next, so no top run so far repeats exactly from a
-  clean checkout (the clean checkout of `a949e21` reached GDS with a placement of its own). The
-  stage now places them in name order. Runs H, I and J predate that change, so the current commit
-  has not been run from its floorplan on, and `make signoff` of the current commit has not run from
-  a clean checkout; the last that ran to the end is that of `3b1c022`.
-- The bus plan items that its check reports: the lane's slot 1 feedthroughs have no port buffers,
-  and five repeater spans of 500 to 513 um at the top in run J.
+- Flat timing: setup -0.644 ns at the slow corner in run K, on the same gather path with the kit's
+  Liberty, and two lane port budgets broken by output hold (exchange slot 0 at lane 3 by 0.086 ns,
+  scan output at lane 2 by 0.048 ns); every boundary path meets.
+- The bus plan items that its check reports: the lane's slot 1 feedthroughs have no port buffers;
+  at the top in run K, one window span just over 500 um (lane 0, `win_in[13]`) and one `core_rst_n`
+  repeater of lane 3 in the channel between lanes 2 and 3, just above the south channel.
 - The deck's back-end report of run H listed 2,054 Metal1 pin shapes off the 5 nm grid, in the
   kit's SRAM subcells of the lanes' NCO SRAM; neither the clean-checkout run's report nor run J's
   has them, and the cause is not known.
 - Two top sign-off runs side by side ran the machine out of memory (47 GB): one deck run of run I
   was killed. Run one top sign-off at a time.
-- The stricter antenna deck that the kit's rules allow (a driver joined only by a higher metal
-  counted as no diode) has not been run on the top's GDS; the sign-off command's antenna check
-  passes run J but cannot see the lanes' inputs, whose abstract has no gate area.
+- The sign-off command's antenna check cannot see the lanes' inputs, whose abstract has no gate
+  area. The stricter antenna deck that the kit's rules allow (a driver joined only by a higher
+  metal counted as no diode) ran once, on run J's GDS, and flagged 2 nets at ratios of 200.2 and
+  203.7 against 200, one of them into lane 0 (`runs/moira_duc_signoff.rst`). It has not run on
+  run K, and no check of the project runs it.
 
 ## Using the repository
 
@@ -136,10 +140,15 @@ bus plan (`bus_plan.rst`), the design review (`design_review.rst`) and the integ
 - Sign-off times with the flow platform's standard-cell Liberty, and the flow and the flat timing
   script read the kit's own copy, whose pin capacitances and limits differ slightly.
 - The repair stage times the nets that its own edits change without wires until the next round
-  extracts them, so the last round's figures move a little once routed (run I's trial round:
-  setup -0.064 ns in the sign-off run after a repair that saw no violation).
+  extracts them, so the last round's figures move once routed (run I's trial round: setup
+  -0.064 ns in the sign-off run after a repair that saw no violation; run K: a slew of 4.425 ns and
+  a load of 666.2 fF on two nets that the second round changed).
 - The repair stage's midpoint search follows the global route's guide boxes and finds no path for
-  some nets (10 in the trial over run J), which it reports and leaves.
-- Global routing at the top takes about 20 minutes, most of it in timing-driven maze routing.
+  some nets (11 and 5 in run K's two rounds), which it reports and leaves.
+- Global routing at the top takes about 10 to 20 minutes, most of it in timing-driven maze routing.
+- The flow and the sign-off command disagree on the top's setup by up to 0.4 ns: run K's finish
+  stage read -0.26 ns, the sign-off command -0.385 ns, and a trial third repair round, reading run
+  K's routed wires with the corners' scaled capacitance and the kit's Liberty, -0.644 ns, as flat
+  timing did.
 - The bench's runs use fixed seeds.
 - The output load of 10 fF on every port is not derived from a chip context.
