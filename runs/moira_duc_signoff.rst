@@ -293,6 +293,54 @@ repeater spans as run H), and ``flow/scripts/clock_slew.tcl`` found no clock pin
 the typical corner (worst 83 ps at ``dac_data[60]``). Flat timing is in ``flat_timing.rst``.
 
 
+Sign-off run of run K
+---------------------
+
+``signoff run signoff/moira_duc.toml -j 8`` ran on run K in the main build folder, after the
+sign-off command's timing group had run alone in a folder of its own for early figures (3.7
+minutes). The whole run took 72 minutes with eight jobs, the deck finishing last at 4,323 s, and
+ended::
+
+    SIGNOFF FAIL moira_duc (not signed off): 28 passed; failed: slack; open: electrical, record;
+    not applicable: frozen, rebuilt, faults
+
+The slack check failed because the pending list it read had no row for it; ``signoff/pending``
+now carries run K's figures for slack and electrical.
+
+============= ================================================================================
+Check         Run K (commit ``08292fc``)
+============= ================================================================================
+slack         setup -0.385 ns at the slow corner in func mode, 17 of 8,445 endpoints (TNS
+              -3.184 ns), ``u_segment.recip[5]`` into ``u_segment.u_gather.products[118]``; met
+              at the typical and fast corners and in shift mode; hold +0.104 ns
+electrical    10 pins over the slew limit at the slow corner (worst ``_23902_/A1`` 4.425 ns
+              against 2.507 ns) and 5 at the typical corner; ``fanout22781/X`` 666.2 fF against
+              300 fF at the slow corner, also over at the typical and fast corners; no fanout miss
+clocks        pass
+antenna       pass; the lanes' inputs not checked, for want of gate area in their abstract
+lvs           pass, the lanes and the kit's SRAMs as black boxes
+drc           pass, the lanes and the kit's SRAMs as black boxes, density not checked
+levels        pass
+goals         pass
+record        open: no row for the top
+ir            pass, 0.19% on VDD and 0.13% on VSS with ideal supplies at the TopMetal2 pins
+power         131.82 mW, the four lanes at 22.69 mW each from their own run
+other         lock, design, size, structure, placement, equiv, bench, grid, crossings,
+              parasitics, corners, coverage, constrained, exceptions, sdc, routing, gatesim,
+              macros, rtl and mutants pass
+============= ================================================================================
+
+The deck's back-end report lists the same 806 ``M1.b`` items as run J's, and its well report 8
+``NW.b1`` items; the deck check passed with them. The power and IR figures rest on the SRAMs' and
+the lane's Liberty views and are estimates. The project's own checks on run K: the scan shift
+simulation passed through every chain, the four-state check passed, the latency bench measured 20
+and 3 cycles in every lane on the final netlists, the floorplan check passed 45 of 45,
+``flow/scripts/clock_slew.tcl`` found no clock pin over 150 ps at the typical corner (worst 78 ps
+at ``u_segment.u_gather.products[4]``), and the bus plan check failed 2 of 105: one window span
+just over 500 um (lane 0, ``win_in[13]``), and a repeater of lane 3's ``core_rst_n``
+(``wire15953`` at 4272, 57 um) in the channel between lanes 2 and 3 instead of the south channel.
+Flat timing is in ``flat_timing.rst``.
+
 The stricter antenna deck on run J
 ----------------------------------
 

@@ -14,8 +14,8 @@ checkout by `make signoff`. The top's latest run, K, is the first since run H to
 floorplan, and both levels now repeat exactly from a clean checkout: every database, netlist and
 view of a clean clone equals the main build folder's. Run K hangs the resampler's position loop on
 a clock subtree of its own, which took the remainder loop that limited runs H to J off the list
-of worst paths, and repairs antennas at global routing by jumpers alone. Its sign-off run passes
-LVS, antenna, IR drop and clock checks among others, but setup misses by 0.385 ns at the slow corner on 17
+of worst paths, and repairs antennas at global routing by jumpers alone. Its sign-off run passes 28
+checks, the deck and LVS among them, but setup misses by 0.385 ns at the slow corner on 17
 endpoints from `u_segment.recip[5]` into the gather's fraction products, and 10 pins over the slew
 limit and one over the capacitance limit remain on nets that the last repair round changed. The
 cause of the setup miss is the register tree's split, which runs through the gather column, so
@@ -44,13 +44,14 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, no antenna net, LVS passes (sign-off) | top run K |
+| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations, no antenna net, deck and LVS pass (sign-off) | top run K |
 | Top setup and hold, sign-off | at least 0 | setup -0.385 ns at the slow corner in `func` (17 endpoints, TNS -3.184 ns), met at the other corners and in `shift`; hold +0.104 ns (estimate) | `signoff run`, top run K |
 | Top slew and capacitance, sign-off | within Liberty's limits | 10 pins over slew at the slow corner, worst `_23902_/A1` 4.425 ns against 2.507 ns; 1 pin over capacitance, `fanout22781/X` 666.2 fF against 300 fF; no fanout miss (estimate) | `signoff run`, top run K |
 | Top setup and hold, flow extraction | at least 0 | setup -0.26 ns, hold +0.03 ns (estimate) | `runs/moira_duc_route.rst`, top run K |
 | Top clock pin slew, typical corner | 150 ps | 0 of 3,549 pins over, worst 78 ps (estimate) | `flow/scripts/clock_slew.tcl` and `signoff run`, top run K |
 | Top setup and hold, flat, both corners | at least 0 | setup -0.644 ns (slow) and +2.165 ns (fast), hold +0.057 ns and +0.012 ns (estimate); every boundary path meets | `runs/flat_timing.rst`, top run K |
 | Top static IR drop | 1.0% | 0.19% on VDD and 0.13% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run K |
+| Repeatable build | a clean checkout rebuilds the same design | every database, netlist and view of both levels identical to the main build folder's; GDS and SPEF differ in time stamps alone | `runs/moira_duc_signoff.rst`, run K |
 | Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run K |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | lane route 3 |
@@ -61,11 +62,11 @@ Closed: the specification, the reference model and a bench of twelve runs that a
 the lane partition from RTL to GDS with SIGNOFF PASS, also from a clean checkout; repeatable
 builds of both levels, shown by a clean checkout whose every database, netlist and view equals
 the main build folder's (run K); top hold at every corner in the sign-off run and in flat timing;
-top clock pin slew, fanout, antenna and LVS in the sign-off run (run K); the scan shift simulation
+top clock pin slew, fanout, antenna, deck and LVS in the sign-off run (run K); the scan shift simulation
 of both levels, the four-state reset check and the floorplan check; the latency bench on the RTL
 and on layout netlists; the bus plan check and the flat timing script, each shown to fail on bad
-inputs; CI (`make ci`, passed on commit `dd15c96` from a fresh clone with an empty home folder, in
-16 minutes).
+inputs; CI (`make ci`, passed on commit `83276a1` from a fresh clone with an empty home folder, in
+12 minutes, beside the top's sign-off run).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -97,6 +98,10 @@ Open, each with its figure in `signoff/pending`:
 - The deck's back-end report of run H listed 2,054 Metal1 pin shapes off the 5 nm grid, in the
   kit's SRAM subcells of the lanes' NCO SRAM; neither the clean-checkout run's report nor run J's
   has them, and the cause is not known.
+- `make signoff` of commit `08292fc` ran in a clean checkout through both levels' flows and the
+  lane's sign-off, and its top sign-off was stopped as it began, to keep one top sign-off on the
+  machine; the main build folder's run covered the identical databases. No uninterrupted
+  `make signoff` has run to its end since commit `3b1c022`.
 - Two top sign-off runs side by side ran the machine out of memory (47 GB): one deck run of run I
   was killed. Run one top sign-off at a time.
 - The sign-off command's antenna check cannot see the lanes' inputs, whose abstract has no gate
@@ -113,7 +118,7 @@ to a folder outside the checkout before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` (19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks and the four-state check |
+| `make ci` | The test command, run by `.ci/run` (12 to 19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks and the four-state check |
 | `make lane`, `make top` | Each level to GDS and views |
 | `make views` | Abstract and timing views of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks: scan shift, the four-state check, both latencies on the RTL and the final netlists, flat timing in both modes at the slow and fast corners, the bus plan check of both routed databases and the floorplan check |
