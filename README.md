@@ -96,8 +96,8 @@ Open, each with its figure in `signoff/pending`:
   at the top in run K, one window span just over 500 um (lane 0, `win_in[13]`) and one `core_rst_n`
   repeater of lane 3 in the channel between lanes 2 and 3, just above the south channel.
 - The deck's back-end report of run H listed 2,054 Metal1 pin shapes off the 5 nm grid, in the
-  kit's SRAM subcells of the lanes' NCO SRAM; neither the clean-checkout run's report nor run J's
-  has them, and the cause is not known.
+  kit's SRAM subcells of the lanes' NCO SRAM; neither the clean-checkout run's report nor those of
+  runs J and K have them, and the cause is not known.
 - `make signoff` of commit `08292fc` ran in a clean checkout through both levels' flows and the
   lane's sign-off, and its top sign-off was stopped as it began, to keep one top sign-off on the
   machine; the main build folder's run covered the identical databases. No uninterrupted
