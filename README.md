@@ -78,7 +78,7 @@ Open, each with its figure in `signoff/pending`:
   `recip[5]` also drives 306 fF. The resampler's loop had the same cause until run K gave it a
   subtree of its own. A trial that hung the whole gather and resampler on one subtree gained about
   0.4 ns on the gather paths at global routing, but lost 1.1 ns on the synchronous reset into bank
-  6's address registers, for a reason not yet examined; moving the split to the array's east edge
+  6's address registers in its global routes, which were not examined; moving the split to the array's east edge
   is the other way open.
 - Slew and capacitance: 10 pins over the slew limit at the slow corner (worst `_23902_/A1` at
   4.425 ns against 2.507 ns, with its antenna diode) and `fanout22781/X` at 666.2 fF against
