@@ -3,8 +3,9 @@
 # A block with a post_route.tcl repairs slew, capacitance, setup and hold on the extracted wires of
 # its routed database, with the slow and fast corners' capacitance scaled from the nominal
 # extraction. Before the resizer runs, the nets near their slew or capacitance limit get stronger
-# drivers and the clock pins over the slew target get a leaf buffer, since the resizer cannot buffer
-# a net whose parasitics come from extraction. The stage runs twice, each round in a session of its
+# drivers, the clock pins over the slew target get a leaf buffer, and the flip-flops that start
+# failing setup paths over a wide net get an output buffer, since the resizer cannot buffer a net
+# whose parasitics come from extraction. The stage runs twice, each round in a session of its
 # own that reads the previous round's database (REPAIR_FROM) and writes its own (REPAIR_TO), since
 # the repair sees the old wires of the nets that it changes. New and resized cells are legalized
 # with the other cells held in place, the nets whose pins changed lose their wires, and these nets
@@ -294,6 +295,43 @@ proc strengthen_drivers {report margin long_route} {
     return $count
 }
 
+# A buffer beside each flip-flop output that starts a failing setup path and spreads far. The
+# resizer cannot buffer a net whose parasitics come from extraction (RSZ-0075), and in run K
+# u_segment.recip[5] drove 306 fF straight from its flip-flop. Returns the count.
+proc buffer_register_outputs {min_spread} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            if {[string match */Q $name]} {
+                set net [pin_net $name]
+                dict set nets [$net getName] $net
+                break
+            }
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set box [$net getTermBBox]
+        set spread [expr {([$box dx] + [$box dy]) / double($dbu)}]
+        if {$spread < $min_spread} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+            }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_output
+        puts [format "repair: buffer beside the flip-flop driving net %s, %.0f um between its pins" $name $spread]
+        incr count
+    }
+    return $count
+}
+
 # A leaf buffer for the clock pins over the slew target at the slow corner, placed at their centre.
 # The clock tree can leave registers hung on a node with long wires to them (run H: u_ring.core_alive
 # and iq_ready on clkbuf_6_14_0_core_clk_regs, 161.72 ps at the typical corner). Returns the count.
@@ -367,6 +405,7 @@ if {[file exists $post_route]} {
     set strengthened [strengthen_drivers $out/reports/${repair_to}_electrical.rpt $post_route_electrical_margin \
         $post_route_long_route]
     set clock_buffers [buffer_slow_clock_pins $post_route_clock_slew]
+    puts "repair: [buffer_register_outputs $post_route_output_spread] flip-flop outputs buffered"
     puts "repair: $strengthened nets with stronger drivers, $clock_buffers clock leaf buffers"
 
     repair_design -slew_margin $post_route_electrical_margin -cap_margin $post_route_electrical_margin

@@ -22,3 +22,7 @@ set post_route_clock_slew 0.180
 # Route length from which a net that the repair strengthens also gets a buffer halfway along it
 # (um): four times the 500 um repeater spacing of the placement repair
 set post_route_long_route [expr {4 * $max_wire_length}]
+
+# Flip-flop outputs on failing setup paths whose pins spread over this many um get a buffer beside
+# the flip-flop. In run K u_segment.recip[5] spread over 447 um and drove 306 fF of detoured route.
+set post_route_output_spread 200

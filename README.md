@@ -80,6 +80,12 @@ Open, each with its figure in `signoff/pending`:
   0.4 ns on the gather paths at global routing, but lost 1.1 ns on the synchronous reset into bank
   6's address registers in its global routes, which were not examined; moving the split to the array's east edge
   is the other way open.
+- A trial third repair round over run K, with a new edit of the repair stage that buffers
+  flip-flop outputs such as `recip[5]` that start failing paths and spread over 200 um, read setup
+  +0.032 ns and hold +0.111 ns in the sign-off command's timing group, with one slew pin left, and
+  flat timing -0.259 ns at the slow corner from the unbuffered `recip[7]`. The edit is in the
+  repair stage, the flow still runs two rounds, and the full flow has not run with it
+  (`runs/moira_duc_route.rst`).
 - Slew and capacitance: 10 pins over the slew limit at the slow corner (worst `_23902_/A1` at
   4.425 ns against 2.507 ns, with its antenna diode) and `fanout22781/X` at 666.2 fF against
   300 fF, on nets that the second repair round changed and timed without their wires. A trial
