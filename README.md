@@ -62,24 +62,25 @@ Closed: the specification, the reference model and a bench of twelve runs that a
 the lane partition from RTL to GDS with SIGNOFF PASS, also from a clean checkout; repeatable
 builds of both levels, shown by a clean checkout whose every database, netlist and view equals
 the main build folder's (run K); top hold at every corner in the sign-off run and in flat timing;
-top clock pin slew, fanout, antenna, deck and LVS in the sign-off run (run K); the scan shift simulation
-of both levels, the four-state reset check and the floorplan check; the latency bench on the RTL
+top clock pin slew, fanout, antenna, deck and LVS in the sign-off run (run K); the scan shift
+simulation of both levels, the four-state reset check and the floorplan check; the latency bench on the RTL
 and on layout netlists; the bus plan check and the flat timing script, each shown to fail on bad
-inputs; CI (`make ci`, passed on commit `83276a1` from a fresh clone with an empty home folder, in
-12 minutes, beside the top's sign-off run).
+inputs; CI (`make ci`, passed on commit `078cec9` from a fresh clone with an empty home folder, in
+13 minutes).
 
 Open, each with its figure in `signoff/pending`:
 
 - Setup at the slow corner, -0.385 ns in run K's sign-off run on 17 endpoints, from
   `u_segment.recip[5]` into the gather's fraction products, and -0.253 ns from `u_segment.row_b[0]`
   into bank 6's address register. The register tree's first split runs through the gather column
-  (between x = 1,500 and 2,160 um, 974 registers hang on the east half and 548 on the west half), so these launch registers
-  get the clock 0.79 ns after their capture registers at the slow corner once routed and derated.
+  (between x = 1,500 and 2,160 um, 974 registers hang on the east half and 548 on the west half),
+  so these launch registers get the clock 0.79 ns after their capture registers at the slow corner
+  once routed and derated.
   `recip[5]` also drives 306 fF. The resampler's loop had the same cause until run K gave it a
   subtree of its own. A trial that hung the whole gather and resampler on one subtree gained about
   0.4 ns on the gather paths at global routing, but lost 1.1 ns on the synchronous reset into bank
-  6's address registers in its global routes, which were not examined; moving the split to the array's east edge
-  is the other way open.
+  6's address registers in its global routes, which were not examined; moving the split to the
+  array's east edge is the other way open.
 - A trial third repair round over run K, with a new edit of the repair stage that buffers
   flip-flop outputs such as `recip[5]` that start failing paths and spread over 200 um, read setup
   +0.032 ns and hold +0.111 ns in the sign-off command's timing group, with one slew pin left, and
