@@ -5,9 +5,9 @@
 # extraction. Before the resizer runs, the nets near their slew or capacitance limit get stronger
 # drivers, the clock pins over the slew target get a leaf buffer, and the flip-flops that start
 # failing setup paths over a wide net get an output buffer, since the resizer cannot buffer a net
-# whose parasitics come from extraction. The stage runs twice, each round in a session of its
-# own that reads the previous round's database (REPAIR_FROM) and writes its own (REPAIR_TO), since
-# the repair sees the old wires of the nets that it changes. New and resized cells are legalized
+# whose parasitics come from extraction. The stage runs three times, each round in a session of
+# its own that reads the previous round's database (REPAIR_FROM) and writes its own (REPAIR_TO),
+# since the repair sees the old wires of the nets that it changes. New and resized cells are legalized
 # with the other cells held in place, the nets whose pins changed lose their wires, and these nets
 # alone are routed again. Other blocks pass their routed database through unchanged.
 source flow/common/load.tcl
@@ -274,7 +274,14 @@ proc strengthen_drivers {report margin long_route} {
                         set driver $iterm
                     }
                 }
-                incr count [buffer_route_midpoint $net $driver $long_route]
+                set buffered [buffer_route_midpoint $net $driver $long_route]
+                incr count $buffered
+                # The driver keeps half the route: in a trial third round over run K, fanout22781
+                # sized from 1x to 4x left 2.776 ns of slew at the buffer halfway along its 3 mm
+                if {$buffered && $size < 16} {
+                    replace_cell [get_cells [[$driver getInst] getName]] sg13g2_${kind}_16
+                    puts "repair: [[$driver getInst] getName] sized up to sg13g2_${kind}_16 for half the route of net $name"
+                }
             } else {
                 incr count [buffer_route_midpoint $net $driver 0]
             }
@@ -297,12 +304,16 @@ proc strengthen_drivers {report margin long_route} {
 
 # A buffer beside each flip-flop output that starts a failing setup path and spreads far. The
 # resizer cannot buffer a net whose parasitics come from extraction (RSZ-0075), and in run K
-# u_segment.recip[5] drove 306 fF straight from its flip-flop. Returns the count.
-proc buffer_register_outputs {min_spread} {
+# u_segment.recip[5] drove 306 fF straight from its flip-flop. Every failing path to an endpoint
+# counts, up to paths_per_endpoint of them: in a trial third round over run K, which took the worst
+# path alone, u_segment.recip[7] stayed unbuffered and failed flat timing at -0.259 ns into an
+# endpoint that recip[5] also reached. Returns the count.
+proc buffer_register_outputs {min_spread paths_per_endpoint} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set nets {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+                          -endpoint_path_count $paths_per_endpoint -unique_paths_to_endpoint] {
         foreach pin [[$path_end path] pins] {
             set name [get_full_name $pin]
             if {[string match */Q $name]} {
@@ -405,7 +416,7 @@ if {[file exists $post_route]} {
     set strengthened [strengthen_drivers $out/reports/${repair_to}_electrical.rpt $post_route_electrical_margin \
         $post_route_long_route]
     set clock_buffers [buffer_slow_clock_pins $post_route_clock_slew]
-    puts "repair: [buffer_register_outputs $post_route_output_spread] flip-flop outputs buffered"
+    puts "repair: [buffer_register_outputs $post_route_output_spread $post_route_output_paths] flip-flop outputs buffered"
     puts "repair: $strengthened nets with stronger drivers, $clock_buffers clock leaf buffers"
 
     repair_design -slew_margin $post_route_electrical_margin -cap_margin $post_route_electrical_margin

@@ -26,3 +26,6 @@ set post_route_long_route [expr {4 * $max_wire_length}]
 # Flip-flop outputs on failing setup paths whose pins spread over this many um get a buffer beside
 # the flip-flop. In run K u_segment.recip[5] spread over 447 um and drove 306 fF of detoured route.
 set post_route_output_spread 200
+
+# Failing setup paths read at each endpoint for the flip-flops that start them
+set post_route_output_paths 20
