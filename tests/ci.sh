@@ -42,6 +42,9 @@ step xcheck tests/xcheck/run.sh
 step xcheck_bad_input tests/xcheck/bad_input.sh
 step scan_lane env SCAN_NETLIST=build/duc_lane/3_place.v tests/scan/run.sh
 
+# the stricter antenna check's own failure cases
+step antenna_bad_input tests/antenna/bad_input.sh
+
 if [ -n "$failed" ]; then
     echo "ci: FAILED:$failed"
     exit 1

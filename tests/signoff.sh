@@ -52,6 +52,10 @@ for level in duc_lane moira_duc; do
         openroad -exit -no_splash -threads 4 tests/busplan/check_bus_plan.tcl
 done
 step busplan_bad_input tests/busplan/bad_input.sh
+
+# the stricter antenna deck on the top's GDS, which holds the lanes, and its own failure cases
+step antenna_top tests/antenna/strict.sh build/moira_duc/6_final.gds moira_duc build/antenna/moira_duc
+step antenna_bad_input tests/antenna/bad_input.sh
 step flat_bad_input tests/flat/bad_input.sh
 
 # floorplan and scan targets of both levels
