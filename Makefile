@@ -74,6 +74,9 @@ $(BUILD)/$(1)/stamps/5_route: FORCE | $(BUILD)/$(1)/4_cts.odb $(4)
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route
 	BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_route $(OPENROAD) flow/common/route.tcl
 
+# The repair stage in four rounds, each reading the one before. Each round times the nets that it
+# changes without wires; in run M the third round, then the last, split a net of 9 loads with a 1x
+# buffer whose 130 fF of route left the sign-off run at -0.243 ns, which a fourth round reads.
 $(BUILD)/$(1)/stamps/5_repair_1: FORCE | $(BUILD)/$(1)/5_route.odb $(4)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_route.odb $(COMMON) $(4) \
 	    flow/common/route_repair.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
@@ -88,12 +91,19 @@ $(BUILD)/$(1)/stamps/5_repair_2: FORCE | $(BUILD)/$(1)/5_repair_1.odb $(4)
 $(BUILD)/$(1)/5_repair_2.odb: $(BUILD)/$(1)/stamps/5_repair_2
 	REPAIR_FROM=5_repair_1 REPAIR_TO=5_repair_2 BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair_2 $(OPENROAD) flow/common/route_repair.tcl
 
-$(BUILD)/$(1)/stamps/5_repair: FORCE | $(BUILD)/$(1)/5_repair_2.odb $(4)
+$(BUILD)/$(1)/stamps/5_repair_3: FORCE | $(BUILD)/$(1)/5_repair_2.odb $(4)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair_2.odb $(COMMON) $(4) \
 	    flow/common/route_repair.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
 	    flow/$(1)/setup.tcl $(wildcard flow/$(1)/layers.tcl flow/$(1)/post_route.tcl)
+$(BUILD)/$(1)/5_repair_3.odb: $(BUILD)/$(1)/stamps/5_repair_3
+	REPAIR_FROM=5_repair_2 REPAIR_TO=5_repair_3 BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair_3 $(OPENROAD) flow/common/route_repair.tcl
+
+$(BUILD)/$(1)/stamps/5_repair: FORCE | $(BUILD)/$(1)/5_repair_3.odb $(4)
+	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair_3.odb $(COMMON) $(4) \
+	    flow/common/route_repair.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
+	    flow/$(1)/setup.tcl $(wildcard flow/$(1)/layers.tcl flow/$(1)/post_route.tcl)
 $(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/5_repair
-	REPAIR_FROM=5_repair_2 REPAIR_TO=5_repair BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair $(OPENROAD) flow/common/route_repair.tcl
+	REPAIR_FROM=5_repair_3 REPAIR_TO=5_repair BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair $(OPENROAD) flow/common/route_repair.tcl
 
 $(BUILD)/$(1)/stamps/6_final: FORCE | $(BUILD)/$(1)/5_repair.odb $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair.odb $(COMMON) $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds) \
