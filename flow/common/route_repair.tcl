@@ -5,9 +5,9 @@
 # extraction. Before the resizer runs, the nets near their slew or capacitance limit get stronger
 # drivers, the clock pins over the slew target get a leaf buffer, and the flip-flops that start
 # failing setup paths over a wide net get an output buffer, since the resizer cannot buffer a net
-# whose parasitics come from extraction. The stage runs three times, each round in a session of
-# its own that reads the previous round's database (REPAIR_FROM) and writes its own (REPAIR_TO),
-# since the repair sees the old wires of the nets that it changes. New and resized cells are legalized
+# whose parasitics come from extraction. The stage runs in rounds (four at the top, see the
+# Makefile), each in a session of its own that reads the previous round's database (REPAIR_FROM)
+# and writes its own (REPAIR_TO), since the repair sees the old wires of the nets that it changes. New and resized cells are legalized
 # with the other cells held in place, the nets whose pins changed lose their wires, and these nets
 # alone are routed again. Other blocks pass their routed database through unchanged.
 source flow/common/load.tcl
@@ -343,6 +343,36 @@ proc buffer_register_outputs {min_spread paths_per_endpoint} {
     return $count
 }
 
+# An 8x drive for each buffer that repair_design added on a net whose pins spread over min_spread um.
+# It sizes the buffers for nets without wires: in run M, the third and then last round split a net
+# of 9 loads with a 1x buffer, whose 130 fF of route took the sign-off run's setup to -0.243 ns.
+# Returns the count.
+proc strengthen_new_buffers {before_insts min_spread} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name]
+            || ![regexp {^sg13g2_buf_(1|2|4)$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        set spread [expr {([$box dx] + [$box dy]) / double($dbu)}]
+        if {$spread < $min_spread} {
+            continue
+        }
+        replace_cell [get_cells $name] sg13g2_buf_8
+        puts [format "repair: new buffer %s sized up to sg13g2_buf_8, %.0f um between the pins of its net" $name $spread]
+        incr count
+    }
+    return $count
+}
+
 # A leaf buffer for the clock pins over the slew target at the slow corner, placed at their centre.
 # The clock tree can leave registers hung on a node with long wires to them (run H: u_ring.core_alive
 # and iq_ready on clkbuf_6_14_0_core_clk_regs, 161.72 ps at the typical corner). Returns the count.
@@ -420,9 +450,13 @@ if {[file exists $post_route]} {
     puts "repair: $strengthened nets with stronger drivers, $clock_buffers clock leaf buffers"
 
     repair_design -slew_margin $post_route_electrical_margin -cap_margin $post_route_electrical_margin
+    puts "repair: [strengthen_new_buffers $before_insts $post_route_output_spread] new buffers sized up for their nets' spread"
     # No buffer removal: the resizer times a joined net without wires until the next extraction,
-    # and on a routed net that has been buffered for its length the joined net is long
-    repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $post_route_setup_margin
+    # and on a routed net that has been buffered for its length the joined net is long. No
+    # buffering either: it cannot buffer a net with extracted parasitics (RSZ-0075), and the three
+    # rounds of run M added no buffer there, while run M2's fourth round stopped in it on a net
+    # whose global route did not reach all its pins (RSZ-0074).
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -setup_margin $post_route_setup_margin
     repair_timing -hold -hold_margin $post_route_hold_margin
     global_connect
 
