@@ -18,9 +18,12 @@ fail() {
     exit 1
 }
 [ -f "$gds" ] || fail "no GDS $gds"
+# The deck saves its report relative to the GDS's folder: give it absolute paths
+gds=$(realpath "$gds")
+mkdir -p "$out" || fail "cannot make $out"
+out=$(realpath "$out")
 [ -f "$deck_dir/antenna.drc" ] || fail "no kit antenna deck in $deck_dir"
 command -v klayout >/dev/null || fail "no klayout"
-mkdir -p "$out" || fail "cannot make $out"
 rm -f "$out/antenna.lyrdb"
 
 # The copy: a diode on the net counts only where the gate's own antenna has none, and the deck's
@@ -35,4 +38,6 @@ done
 
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
     >"$out/klayout.log" 2>&1 || fail "klayout stopped, see $out/klayout.log"
+# KLayout ends with status 0 when the deck cannot save its report
+! grep -q "^ERROR" "$out/klayout.log" || fail "klayout reported an error, see $out/klayout.log"
 python3 "$(dirname "$0")/read_report.py" "$out/antenna.lyrdb"
