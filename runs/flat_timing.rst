@@ -224,3 +224,46 @@ Two lane budgets break, both output hold: exchange slot 0 at lane 3 (``xchg_w_ou
 0.086 ns at the slow corner and 0.003 ns at the fast corner, and scan output (``scan_out[0]``) at
 lane 2 by 0.048 ns at the fast corner. Lane 1's scan output, which broke its budget in run J, now
 meets it. The run logs are not committed.
+
+Runs M and M3
+-------------
+
+``tests/flat/flat_timing.tcl`` ran in both modes at the slow and fast corners on the final
+netlists of runs M and M3, each with the parasitics of its own sign-off timing group and the
+lane's own run in the main build folder, whose lane databases neither run changed.
+
+============ ====================== ====================== ======================
+Mode, corner Run M setup, TNS (ns)  Run M3 setup, TNS (ns) Hold, M and M3 (ns)
+============ ====================== ====================== ======================
+func, slow   -0.514, -2.622         -0.009, -0.009         +0.052, +0.052
+func, fast   +2.155, 0              +2.155, 0              +0.011, +0.011
+shift, slow  +14.562, 0             +14.562, 0             +0.052, +0.052
+shift, fast  +15.378, 0             +15.378, 0             +0.011, +0.011
+============ ====================== ====================== ======================
+
+Run M's worst path runs from ``u_segment.recip[4]`` through its output buffer and the 1x buffer
+``fanout22824`` into ``u_segment.u_gather.products[118]`` (see ``moira_duc_route.rst``). Run M3's
+one failing endpoint is ``u_segment.u_resampler.d3_minus_n[17]``, from ``cfg_ratio_d[3]``, whose
+clock comes through the commit gate; the sign-off command reads the top at +0.279 ns with the flow
+platform's cell Liberty, and this script, with the kit's own Liberty, at -0.009 ns. Every boundary
+path meets; the tightest are setup +2.609 ns (window, lane 3, slow corner) and hold +0.186 ns
+(ring, lane 0, fast corner). Run M3 at the slow corner, func mode:
+
+=========== ================ ================ ================ ================
+Boundary    Lane 0 (ns)      Lane 1 (ns)      Lane 2 (ns)      Lane 3 (ns)
+=========== ================ ================ ================ ================
+window      +3.986 / +1.801  +3.545 / +2.020  +3.189 / +2.265  +2.609 / +2.827
+exchange    +3.558 / +0.892  +3.558 / +0.845  +3.558 / +0.523  +3.558 / +0.523
+IF out      +4.481 / +1.924  +3.434 / +2.353  +3.978 / +2.458  +4.545 / +1.411
+lane_ctl    +4.855 / +1.864  +4.177 / +2.105  +3.911 / +2.385  +3.287 / +2.972
+resets      +4.657 / +2.530  +4.392 / +2.748  +4.303 / +2.795  +3.442 / +3.631
+ring        +43.13 / +0.756  +43.09 / +1.050  +43.02 / +1.180  +43.02 / +0.823
+scan        +4.013 / +1.202  +4.077 / +0.753  +4.217 / +0.770  +3.911 / +1.206
+=========== ================ ================ ================ ================
+
+The same two lane budgets break in both runs, both output hold: exchange slot 0 at lane 3
+(``xchg_w_out[12]``, into lane 2) by 0.085 ns at the slow corner and 0.003 ns at the fast corner,
+and scan output (``scan_out[0]``) at lane 2 by 0.037 ns at the fast corner. The lanes' registers
+arrive at 3.272, 3.341, 3.485 and 3.165 ns on average at the slow corner (lanes 0 to 3), so lane
+2's capture registers get the clock 0.32 ns after lane 3's launch registers; the budgets assume
+one mean arrival for every partition. The run logs are not committed.

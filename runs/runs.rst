@@ -28,17 +28,19 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` K, attempt 1 global route  -1.19    -38.69   -0.69     0 gcells    n/a n/a
 ``moira_duc`` run K       global route  -1.19    -38.69   -0.69     0 gcells    n/a n/a
 ``moira_duc`` run K       GDS           -0.26    -1.01    +0.03     0 gcells    0   4,893,533
+``moira_duc`` run M       GDS           -0.10    -0.14    +0.11     0 gcells    0   4,890,050
+``moira_duc`` run M3      GDS           +0.31    0.00     +0.11     0 gcells    0   4,890,082
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
 row, whose WNS, TNS and hold are read at global route. Runs D and E stopped at global routing on
 their overflow, so their setup and hold are the clock tree's. The run F, G and H rows are read at global
 route and from the flow's extraction at the finish stage; the repaired rows follow the repair stage
-on the routed database (one round over run G, two in runs H, I, J and K, and a trial third round over
-run H with the driver and clock leaf edits). Runs I and J reuse run H's routed database. Run K's
-first attempt stopped in the antenna repair after global routing (``GRT-0232``), and run K ran
-from its clock tree stage on. Runs A to K
-are in
+on the routed database (one round over run G, two in runs H, I, J and K, three in run M and four
+in run M3, and a trial third round over run H with the driver and clock leaf edits). Runs I and J
+reuse run H's routed database, and runs M and M3 run K's. Run K's first attempt stopped in the
+antenna repair after global routing (``GRT-0232``), and run K ran from its clock tree stage on.
+Run M2 stopped in its fourth repair round (``RSZ-0074``) and has no row. Runs A to M3 are in
 ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.
