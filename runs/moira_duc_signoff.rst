@@ -397,3 +397,58 @@ too. In the clone, ``tests/signoff.sh`` gave ``SIGNOFF PASS duc_lane: 28 passed`
 exceed the machine's memory, and the project's checks after it did not run there. The clone's
 two invocations of ``make signoff`` took 3 hours 0 minutes to the top's views, counting the first
 attempt's stop and the second lane routing, and the lane's sign-off 21 minutes.
+
+Sign-off run of run M3
+----------------------
+
+``signoff run signoff/moira_duc.toml -j 8 --record`` ran on run M3 in the main build folder
+(commit ``cffabac``), after the sign-off command's timing group had run alone in a folder of its
+own for early figures (3.2 minutes). With the timing group passing slack and electrical, the rows
+``moira_duc:slack``, ``moira_duc:electrical`` and ``moira_duc:record`` were taken out of
+``signoff/pending`` before the whole run started. It took 73 minutes with eight jobs, the deck
+finishing last at 4,375 s, and ended::
+
+    SIGNOFF PASS moira_duc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``--record`` wrote the run's 14 main figures to ``runs/signoff.csv``, so the record check had
+nothing to compare in this run; later runs are held to those figures.
+
+============= ================================================================================
+Check         Run M3 (commit ``cffabac``)
+============= ================================================================================
+slack         pass in both modes at every corner: setup +0.279 ns at the slow corner in func
+              mode, hold +0.108 ns
+electrical    pass: no slew, capacitance or fanout miss
+clocks        pass
+antenna       pass; the lanes' inputs not checked, for want of gate area in their abstract
+lvs           pass, the lanes and the kit's SRAMs as black boxes
+drc           pass, the lanes and the kit's SRAMs as black boxes, density not checked
+levels        pass
+goals         pass
+ir            pass, 0.189% on VDD and 0.133% on VSS with ideal supplies at the TopMetal2 pins
+power         131.8 mW at the typical corner on the bench's workload run, the four lanes at
+              22.69 mW each from their own run
+other         lock, design, size, structure, crossings, placement, equiv, grid, bench,
+              parasitics, corners, constrained, exceptions, sdc, macros, gatesim, coverage,
+              routing, mutants and rtl pass
+============= ================================================================================
+
+The deck's back-end report lists 806 ``M1.b`` items, as runs J and K's did, and no off-grid pin
+shape, and its well report 8 items; the deck check passed with them. The power and IR figures
+rest on the SRAMs' and the lane's Liberty views and are estimates. The lane's own sign-off run in
+the main build folder, which the levels, lvs and drc checks read, is the one of lane route 3; the
+lane's databases did not change.
+
+The project's own checks on run M3: the scan shift simulation passed through every chain, the
+four-state check passed, the latency bench measured 20 and 3 cycles in every lane on the final
+netlists, the floorplan check passed 45 of 45, ``flow/scripts/clock_slew.tcl`` found no clock pin
+over 150 ps at the typical corner (worst 76 ps at ``u_segment.u_gather.products[94]``), and the
+bus plan check failed the same 2 of 105 as in run K. Flat timing is in ``flat_timing.rst``.
+
+The stricter antenna check (``tests/antenna/strict.sh``) ran on run M3's GDS in 33 minutes, one
+thread. Its first run ended without a report, since the deck saved it relative to the GDS's
+folder and KLayout exited with status 0; the check failed on the missing report, and now passes
+absolute paths. The second run flagged 3 gates of one net in the top's cells, at (312.2, 470.8),
+(312.7, 469.3) and (312.7, 470.8) um, under Ant.b on Metal3 to TopMetal2 with a cumulative ratio
+of 200.24 against 200, and passed them as within 1.1 times the limit; nothing else was flagged,
+the lanes' inputs included.
