@@ -66,8 +66,8 @@ checkout whose every database, netlist and view equals the main build folder's (
 timing; every path across a partition boundary in flat timing; the scan shift simulation of both
 levels, the four-state reset check and the floorplan check; the latency bench on the RTL and on
 layout netlists; the bus plan check, the flat timing script and the stricter antenna check, each
-shown to fail on bad inputs; CI (`make ci`, passed on commit `cffabac` from a fresh clone with an
-empty home folder, in 15 minutes).
+shown to fail on bad inputs; CI (`make ci`, passed on commit `799d6c2` from a fresh clone with an
+empty home folder, in 12 minutes).
 
 Open (the project's checks that fail have their figures in `signoff/pending`):
 
