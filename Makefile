@@ -27,7 +27,7 @@ lane: finish-lane views-lane
 top: finish-top
 
 # One flow for each block: 1 block, 2 short name, 3 RTL files, 4 views of hardened blocks,
-# 5 SRAM macros, 6 hardened blocks.
+# 5 SRAM macros, 6 hardened blocks, 7 the database that the last repair round writes.
 # Each stage runs when the checksum of its inputs changes. Its stamp is remade on every call, after
 # the inputs it names, and keeps its date while their content stays the same.
 define block_flow
@@ -79,31 +79,31 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route
 # buffer whose 130 fF of route left the sign-off run at -0.243 ns, which a fourth round reads.
 $(BUILD)/$(1)/stamps/5_repair_1: FORCE | $(BUILD)/$(1)/5_route.odb $(4)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_route.odb $(COMMON) $(4) \
-	    flow/common/route_repair.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
+	    flow/common/route_repair.tcl flow/common/eco_route.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
 	    flow/$(1)/setup.tcl $(wildcard flow/$(1)/layers.tcl flow/$(1)/post_route.tcl)
 $(BUILD)/$(1)/5_repair_1.odb: $(BUILD)/$(1)/stamps/5_repair_1
 	REPAIR_FROM=5_route REPAIR_TO=5_repair_1 BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair_1 $(OPENROAD) flow/common/route_repair.tcl
 
 $(BUILD)/$(1)/stamps/5_repair_2: FORCE | $(BUILD)/$(1)/5_repair_1.odb $(4)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair_1.odb $(COMMON) $(4) \
-	    flow/common/route_repair.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
+	    flow/common/route_repair.tcl flow/common/eco_route.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
 	    flow/$(1)/setup.tcl $(wildcard flow/$(1)/layers.tcl flow/$(1)/post_route.tcl)
 $(BUILD)/$(1)/5_repair_2.odb: $(BUILD)/$(1)/stamps/5_repair_2
 	REPAIR_FROM=5_repair_1 REPAIR_TO=5_repair_2 BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair_2 $(OPENROAD) flow/common/route_repair.tcl
 
 $(BUILD)/$(1)/stamps/5_repair_3: FORCE | $(BUILD)/$(1)/5_repair_2.odb $(4)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair_2.odb $(COMMON) $(4) \
-	    flow/common/route_repair.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
+	    flow/common/route_repair.tcl flow/common/eco_route.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
 	    flow/$(1)/setup.tcl $(wildcard flow/$(1)/layers.tcl flow/$(1)/post_route.tcl)
 $(BUILD)/$(1)/5_repair_3.odb: $(BUILD)/$(1)/stamps/5_repair_3
 	REPAIR_FROM=5_repair_2 REPAIR_TO=5_repair_3 BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair_3 $(OPENROAD) flow/common/route_repair.tcl
 
-$(BUILD)/$(1)/stamps/5_repair: FORCE | $(BUILD)/$(1)/5_repair_3.odb $(4)
+$(BUILD)/$(1)/stamps/$(7): FORCE | $(BUILD)/$(1)/5_repair_3.odb $(4)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair_3.odb $(COMMON) $(4) \
-	    flow/common/route_repair.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
+	    flow/common/route_repair.tcl flow/common/eco_route.tcl flow/common/extract.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
 	    flow/$(1)/setup.tcl $(wildcard flow/$(1)/layers.tcl flow/$(1)/post_route.tcl)
-$(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/5_repair
-	REPAIR_FROM=5_repair_3 REPAIR_TO=5_repair BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_repair $(OPENROAD) flow/common/route_repair.tcl
+$(BUILD)/$(1)/$(7).odb: $(BUILD)/$(1)/stamps/$(7)
+	REPAIR_FROM=5_repair_3 REPAIR_TO=$(7) BLOCK=$(1) $(RUN) $(BUILD)/$(1) $(7) $(OPENROAD) flow/common/route_repair.tcl
 
 $(BUILD)/$(1)/stamps/6_final: FORCE | $(BUILD)/$(1)/5_repair.odb $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair.odb $(COMMON) $(4) $(foreach hard,$(6),$(BUILD)/$(hard)/6_final.gds) \
@@ -116,8 +116,17 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final
 	    -rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$(BUILD)/$(1)/6_final.gds
 endef
 
-$(eval $(call block_flow,duc_lane,lane,$$(LANE_RTL),,RM_IHPSG13_1P_256x32_c2_bm_bist,))
-$(eval $(call block_flow,moira_duc,top,$$(TOP_RTL),$$(LANE_VIEWS),RM_IHPSG13_1P_512x64_c2_bm_bist,duc_lane))
+$(eval $(call block_flow,duc_lane,lane,$$(LANE_RTL),,RM_IHPSG13_1P_256x32_c2_bm_bist,,5_repair))
+$(eval $(call block_flow,moira_duc,top,$$(TOP_RTL),$$(LANE_VIEWS),RM_IHPSG13_1P_512x64_c2_bm_bist,duc_lane,5_repair_4))
+
+# The top's ECO stage on the routed database, after its fourth repair round, for the misses that the
+# rounds leave (see flow/moira_duc/eco_final.tcl). It writes the database that the finishing stage reads.
+$(BUILD)/moira_duc/stamps/5_eco: FORCE | $(BUILD)/moira_duc/5_repair_4.odb $(LANE_VIEWS)
+	@$(STAMP) $@ $(BUILD)/moira_duc/5_repair_4.odb $(COMMON) $(LANE_VIEWS) \
+	    flow/moira_duc/eco_final.tcl flow/common/eco_route.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/moira_duc.func.sdc \
+	    flow/moira_duc/setup.tcl flow/moira_duc/layers.tcl
+$(BUILD)/moira_duc/5_repair.odb: $(BUILD)/moira_duc/stamps/5_eco
+	ECO_FROM=5_repair_4 ECO_TO=5_repair BLOCK=moira_duc $(RUN) $(BUILD)/moira_duc 5_eco $(OPENROAD) flow/moira_duc/eco_final.tcl
 
 # Abstract and timing views of the lane, one session for each corner
 views-lane: $(LANE_VIEWS)
