@@ -52,3 +52,19 @@ On run F's routed top the check failed 4 of 105 checks, each a repeater span ove
 with the same 515 um span on ``lane_ctl`` of lanes 2 and 3. The DAC registers now stand east of the
 lanes' east edge and the reset repeater at the lane corner is gone, so those two misses of run C
 are closed. The lane's slot 1 feedthroughs stay open.
+
+Runs M3 and N
+-------------
+
+On run M3's routed top (as on run K's) the check failed 2 of 105 checks::
+
+    FAIL: window, u_lane0: repeaters at most 500 um apart (69 repeaters, longest span 500 um on u_lane0/win_in[13])
+    FAIL: core_rst_n, u_lane3: every repeater in the south channel or beside the row wire15953 (sg13g2_buf_8 at 4272, 57) of u_lane3/core_rst_n
+
+Window bit 13's gather register drove lane 0's pin from 500.3 um, and the reset repeater stood in
+the first row above the lanes' south edge. The top's ECO stage moves that repeater one row down
+and repeats every span into a lane over 500 um. Its first trial (run N1) repeated bit 13 alone,
+and the check then reported the next longest, bit 41 of lane 0 at 500.2 um, since it names only the
+longest span of each bus; the stage now finds such spans by walking back from the lane pins. On run N's routed top the check passed all 105 checks. On the
+lane (lane route 3, checked again for run N) it still fails the one check above, the slot 1
+feedthroughs without a repeater of their own at each port. The run logs are not committed.

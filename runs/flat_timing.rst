@@ -267,3 +267,43 @@ and scan output (``scan_out[0]``) at lane 2 by 0.037 ns at the fast corner. The 
 arrive at 3.272, 3.341, 3.485 and 3.165 ns on average at the slow corner (lanes 0 to 3), so lane
 2's capture registers get the clock 0.32 ns after lane 3's launch registers; the budgets assume
 one mean arrival for every partition. The run logs are not committed.
+
+Run N
+-----
+
+``tests/flat/flat_timing.tcl`` ran in both modes at the slow and fast corners on run N's final
+netlist, with the parasitics of its sign-off timing group and the lane's own run in the main build
+folder. Run N is run M3's routed database with the top's ECO stage (``moira_duc_route.rst``).
+
+============ ============== ============= ============
+Mode, corner Setup (ns)     TNS (ns)      Hold (ns)
+============ ============== ============= ============
+func, slow   +0.004         0             +0.092
+func, fast   +2.155         0             +0.038
+shift, slow  +14.561        0             +0.092
+shift, fast  +15.378        0             +0.038
+============ ============== ============= ============
+
+Every mode passes at both corners. The worst setup path runs from ``u_segment.recip[9]`` into
+``u_segment.u_gather.products[218]``, 4 ps from failing with the kit's Liberty. Every boundary
+path meets; the tightest are setup +2.807 ns (window, lane 3, slow corner) and hold +0.180 ns
+(ring, lane 0, fast corner). At the slow corner, func mode:
+
+=========== ================ ================ ================ ================
+Boundary    Lane 0 (ns)      Lane 1 (ns)      Lane 2 (ns)      Lane 3 (ns)
+=========== ================ ================ ================ ================
+window      +4.022 / +1.740  +3.471 / +2.103  +3.123 / +2.338  +2.807 / +2.605
+exchange    +3.705 / +0.790  +3.705 / +0.790  +3.705 / +0.804  +3.705 / +0.804
+IF out      +4.420 / +1.976  +3.517 / +2.278  +4.051 / +2.392  +4.322 / +1.609
+lane_ctl    +4.907 / +1.803  +4.105 / +2.186  +3.851 / +2.456  +3.491 / +2.748
+resets      +4.710 / +2.467  +4.337 / +2.813  +4.257 / +2.850  +3.678 / +3.375
+ring        +43.10 / +0.742  +43.08 / +1.079  +43.05 / +1.192  +43.05 / +0.845
+scan        +4.065 / +1.215  +4.003 / +0.755  +4.152 / +0.777  +4.110 / +1.228
+=========== ================ ================ ================ ================
+
+Every lane port budget holds at both corners. The lanes' registers arrive at 3.328, 3.262, 3.416
+and 3.375 ns on average at the slow corner and 1.536, 1.466, 1.519 and 1.533 ns at the fast corner
+(lanes 0 to 3), 0.15 and 0.07 ns apart. The tightest budgets, all output or input hold at the
+fast corner, are lane 1's exchange output into lane 0 (``xchg_w_out[12]``) at +0.003 ns, lane 0's
+ring input frame at +0.050 ns and lane 1's scan input at +0.055 ns. The run logs are not
+committed.

@@ -452,3 +452,61 @@ absolute paths. The second run flagged 3 gates of one net in the top's cells, at
 (312.7, 469.3) and (312.7, 470.8) um, under Ant.b on Metal3 to TopMetal2 with a cumulative ratio
 of 200.24 against 200, and passed them as within 1.1 times the limit; nothing else was flagged,
 the lanes' inputs included.
+
+Sign-off run of run N
+---------------------
+
+``signoff run signoff/moira_duc.toml -j 8 --record`` ran on run N in the main build folder
+(commit ``83c03df``), after the sign-off command's timing group, flat timing and the bus plan check
+had run, and after the ``flat_timing`` row was taken out of ``signoff/pending`` and the
+``bus_plan`` row narrowed to the lane. It ran beside the clean-checkout ``make signoff`` of the
+same commit, which was routing and repairing the top, and took 100 minutes with eight jobs, the
+deck finishing last at 6,004 s (4,375 s in run M3 with the machine to itself). It ended::
+
+    SIGNOFF PASS moira_duc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``--record`` wrote the run's 14 main figures to ``runs/signoff.csv`` in place of run M3's.
+
+============= ================================================================================
+Check         Run N (commit ``83c03df``)
+============= ================================================================================
+slack         pass in both modes at every corner: setup +0.280 ns at the slow corner in func
+              mode, hold +0.108 ns
+electrical    pass: no slew, capacitance or fanout miss
+clocks        pass
+antenna       pass; the lanes' inputs not checked, for want of gate area in their abstract
+lvs           pass, the lanes and the kit's SRAMs as black boxes
+drc           pass, the lanes and the kit's SRAMs as black boxes, density not checked
+levels        pass
+goals         pass
+ir            pass, 0.189% on VDD and 0.133% on VSS with ideal supplies at the TopMetal2 pins
+power         131.9 mW at the typical corner on the bench's workload run, the four lanes at
+              22.69 mW each from their own run
+other         lock, design, size, structure, crossings, placement, equiv, grid, bench,
+              parasitics, corners, constrained, exceptions, sdc, macros, gatesim, coverage,
+              routing, mutants and rtl pass
+============= ================================================================================
+
+The deck's back-end report lists 806 ``M1.b`` items and its well report 8 items, as in run M3;
+the deck check passed with them. The power and IR figures rest on the SRAMs' and the lane's
+Liberty views and are estimates. The lane's own sign-off run in the main build folder, which the
+levels, lvs and drc checks read, is the one of lane route 3; the lane's databases did not change.
+
+The project's own checks on run N: the scan shift simulation passed through every chain, the
+four-state check passed, the latency bench measured 20 and 3 cycles in every lane on the final
+netlists, the floorplan check passed 45 of 45, ``flow/scripts/clock_slew.tcl`` found no clock pin
+over 150 ps at the typical corner (worst 76 ps at ``u_segment.u_gather.products[94]``), the bus
+plan check passed 105 of 105 on the top and failed 1 of 31 on the lane (``bus_plan_check.rst``),
+and flat timing passed in both modes at both corners (``flat_timing.rst``). The stricter antenna
+check passed run N's GDS with the same 3 gates at 200.24 against 200 as run M3's.
+
+Clean checkout of commit ``83c03df``
+------------------------------------
+
+``make signoff THREADS=8`` started from a fresh clone of commit ``83c03df`` in a folder of its own
+on the build disk, beside run N. Both levels' flows ran to their views in 3 hours 3
+minutes. Their results, compared by MD5 with the main build folder's: the lane's routed and final
+databases, netlist, abstract and timing views, and the top's synthesis netlist, routed database,
+every repair round's database, the ECO stage's and the finish stage's databases, the final netlist
+and the timing views are identical. The top's clock tree database differs in 3 bytes of its
+19,589,090, and the routed database that follows from it is identical again.

@@ -30,6 +30,8 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run K       GDS           -0.26    -1.01    +0.03     0 gcells    0   4,893,533
 ``moira_duc`` run M       GDS           -0.10    -0.14    +0.11     0 gcells    0   4,890,050
 ``moira_duc`` run M3      GDS           +0.31    0.00     +0.11     0 gcells    0   4,890,082
+``moira_duc`` run N2      GDS           +0.31    0.00     +0.11     0 gcells    0   4,890,291
+``moira_duc`` run N       SIGNOFF PASS  +0.31    0.00     +0.11     0 gcells    0   4,890,291
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
@@ -40,8 +42,9 @@ on the routed database (one round over run G, two in runs H, I, J and K, three i
 in run M3, and a trial third round over run H with the driver and clock leaf edits). Runs I and J
 reuse run H's routed database, and runs M and M3 run K's. Run K's first attempt stopped in the
 antenna repair after global routing (``GRT-0232``), and run K ran from its clock tree stage on.
-Run M2 stopped in its fourth repair round (``RSZ-0074``) and has no row. Runs A to M3 are in
-``moira_duc_route.rst``; the second
+Run M2 stopped in its fourth repair round (``RSZ-0074``) and has no row. Runs N1, N2 and N add the
+ECO stage after run M3's rounds; run N1's finish figures were not kept, and it has no row. Runs A
+to N are in ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.
 

@@ -14,16 +14,16 @@ duc_lane,synth_cells,28616
 duc_lane,timed_endpoints,12896
 duc_lane,wire_length_um,833105
 moira_duc,bench_dac_samples_per_cycle,4
-moira_duc,cell_area_um2,620198
+moira_duc,cell_area_um2,620407
 moira_duc,core_area_um2,8.45873e+06
 moira_duc,die_area_um2,8.55119e+06
 moira_duc,excepted_endpoints,2504
 moira_duc,exceptions,24
-moira_duc,hold_slack_ns,0.107865
+moira_duc,hold_slack_ns,0.107822
 moira_duc,max_delays_ns,58.68
 moira_duc,period_ns,8.68
-moira_duc,power_mw,131.804
-moira_duc,setup_slack_ns,0.279444
+moira_duc,power_mw,131.86
+moira_duc,setup_slack_ns,0.279867
 moira_duc,synth_cells,19712
 moira_duc,timed_endpoints,19016
-moira_duc,wire_length_um,4.68051e+06
+moira_duc,wire_length_um,4.68118e+06

@@ -7,22 +7,20 @@ rational ratio from 2 to 64, mixes them to a real IF and equalizes the result, a
 segment memory, the resampler, the register ring and four copies of one hardened lane partition,
 `duc_lane`, each with a Farrow interpolator, an NCO with its own SRAM table, a mixer and an equalizer.
 
-![The top after routing and four repair rounds, run M3](runs/images/moira_duc_route_m3.png)
+![The top after routing, four repair rounds and the ECO stage, run N](runs/images/moira_duc_route_n.png)
 
 The lane partition gives SIGNOFF PASS on its own, also from a clean checkout by `make signoff`.
-The top's latest run, M3, gives SIGNOFF PASS with 30 checks, in the main build folder. It reuses
-run K's placement, clock tree and routing, and runs the repair stage on the routed database in
-four rounds, which now also buffer the flip-flop outputs that start failing setup paths over wide
-nets, such as `u_segment.recip[5]`, and give the buffers that the resizer adds on wide nets an 8x
-drive. Setup at the slow corner went from -0.385 ns in run K to +0.279 ns, and the slew and
-capacitance misses are gone. The project's own checks do not all pass: flat timing across both
-levels reads setup -0.009 ns on one endpoint with the kit's cell Liberty, which the flow and the
-flat script read and which is slower than the flow platform's copy that the sign-off command
-reads, and two of the lane's output hold budgets break, since the top clocks the four lanes'
-registers up to 0.32 ns apart. The bus plan check still reports two repeaters off the plan, and
-no `make signoff` of the current flow has run from a clean checkout. The RTL is frozen, and the
-specification gives the outlines that go with it. What is closed and what is open is listed below
-and in `signoff/pending`.
+The top's latest run, N, gives SIGNOFF PASS with 30 checks, in the main build folder. It reuses
+run K's placement, clock tree and routing, runs the repair stage on the routed database in four
+rounds, and then a scripted ECO stage for what the rounds do not read: lanes 0 and 3 get their
+`core_clk` pins off a leaf buffer that drove both over 1.1 mm, so that the four lanes' registers
+arrive within 0.15 ns of each other instead of 0.32 ns; two 1x buffers and one gate on flat
+timing's worst path get stronger drives; lane 2's scan output gets a delay cell; and the bus
+plan's repeater faults are mended. Flat timing across both levels now passes in both modes at
+both corners, every lane port budget holds, and the top passes every check of the bus plan. The
+lane's slot 1 exchange feedthroughs still lack port repeaters, the one miss in `signoff/pending`.
+The RTL is frozen, and the specification gives the outlines that go with it. What is closed and
+what is open is listed below.
 
 ## Targets and results
 
@@ -32,8 +30,8 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
-| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run M3 |
-| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run M3 |
+| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run N |
+| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run N |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout by `make signoff`; 29 checks in the main build folder | `runs/moira_duc_signoff.rst`, commits `3b1c022` and `08292fc`, lane route 3 |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.423 ns (estimate) | lane route 3 |
 | Lane hold slack, every corner | at least 0 | +0.054 ns (estimate) | lane route 3 |
@@ -43,16 +41,17 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `runs/moira_duc_signoff.rst`, top run M3 |
-| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations after each repair round, no antenna net, deck and LVS pass (sign-off) | top runs K and M3 |
-| Top setup and hold, sign-off | at least 0 | setup +0.279 ns at the slow corner in `func`, met in both modes at every corner; hold +0.108 ns (estimate) | `signoff run`, top run M3 |
-| Top slew and capacitance, sign-off | within Liberty's limits | no slew, capacitance or fanout miss (estimate) | `signoff run`, top run M3 |
-| Top setup and hold, flow extraction | at least 0 | setup +0.31 ns, hold +0.11 ns (estimate) | `runs/moira_duc_route.rst`, top run M3 |
-| Top clock pin slew, typical corner | 150 ps | 0 of 3,549 pins over, worst 76 ps (estimate) | `flow/scripts/clock_slew.tcl` and `signoff run`, top run M3 |
-| Top setup and hold, flat, both corners | at least 0 | setup -0.009 ns (slow, one endpoint) and +2.155 ns (fast), hold +0.052 ns and +0.011 ns (estimate); every boundary path meets; two lane output hold budgets broken | `runs/flat_timing.rst`, top run M3 |
-| Top static IR drop | 1.0% | 0.189% on VDD and 0.133% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run M3 |
-| Repeatable build | a clean checkout rebuilds the same design | every database, netlist and view of both levels identical to the main build folder's; GDS and SPEF differ in time stamps alone | `runs/moira_duc_signoff.rst`, run K |
-| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run M3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `runs/moira_duc_signoff.rst`, top run N |
+| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations after each repair round and the ECO stage, no antenna net, deck and LVS pass (sign-off) | top runs K and N |
+| Top setup and hold, sign-off | at least 0 | setup +0.280 ns at the slow corner in `func`, met in both modes at every corner; hold +0.108 ns (estimate) | `signoff run`, top run N |
+| Top slew and capacitance, sign-off | within Liberty's limits | no slew, capacitance or fanout miss (estimate) | `signoff run`, top run N |
+| Top setup and hold, flow extraction | at least 0 | setup +0.31 ns, hold +0.11 ns (estimate) | `runs/moira_duc_route.rst`, top run N |
+| Top clock pin slew, typical corner | 150 ps | 0 of 3,549 pins over, worst 76 ps (estimate) | `flow/scripts/clock_slew.tcl` and `signoff run`, top run N |
+| Top setup and hold, flat, both corners | at least 0 | setup +0.004 ns (slow) and +2.155 ns (fast), hold +0.092 ns and +0.038 ns (estimate); every boundary path meets and every lane port budget holds | `runs/flat_timing.rst`, top run N |
+| Top static IR drop | 1.0% | 0.189% on VDD and 0.133% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run N |
+| Bus plan | every check of `doc/bus_plan.rst` | top 105 of 105; lane 30 of 31 (slot 1 feedthroughs) | `runs/bus_plan_check.rst`, top run N, lane route 3 |
+| Repeatable build | a clean checkout rebuilds the same design | every database, netlist and view of both levels identical to the main build folder's; GDS and SPEF differ in time stamps alone (run K); at commit `83c03df` the same, but for 3 bytes of the top's clock tree database (run N) | `runs/moira_duc_signoff.rst`, runs K and N |
+| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run N |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | lane route 3 |
 
@@ -60,32 +59,32 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 
 Closed: the specification, the reference model and a bench of twelve runs that all pass on the RTL;
 the lane partition from RTL to GDS with SIGNOFF PASS, also from a clean checkout; the top to GDS
-with SIGNOFF PASS in the main build folder (run M3, whose repair rounds ran over run K's routed
-database), its deck and LVS among the checks; repeatable builds of both levels, shown by a clean
-checkout whose every database, netlist and view equals the main build folder's (run K); top hold at every corner in the sign-off run and in flat
-timing; every path across a partition boundary in flat timing; the scan shift simulation of both
-levels, the four-state reset check and the floorplan check; the latency bench on the RTL and on
-layout netlists; the bus plan check, the flat timing script and the stricter antenna check, each
-shown to fail on bad inputs; CI (`make ci`, passed on commit `799d6c2` from a fresh clone with an
-empty home folder, in 12 minutes).
+with SIGNOFF PASS in the main build folder (run N: run K's routed database, four repair rounds and
+the ECO stage), its deck and LVS among the checks; repeatable builds of both levels, shown by a
+clean checkout whose every database, netlist and view equals the main build folder's (run K), and
+by run N's repair rounds, which rebuilt run M3's databases byte for byte; flat timing across both
+levels in both modes at both corners, with every boundary path and every lane port budget met
+(run N); the bus plan check of the routed top (run N); the scan shift simulation of both levels,
+the four-state reset check and the floorplan check; the latency bench on the RTL and on layout
+netlists; the bus plan check, the flat timing script and the stricter antenna check, each shown to
+fail on bad inputs; CI (`make ci`, passed on commit `799d6c2` from a fresh clone with an empty home
+folder, in 12 minutes).
 
 Open (the project's checks that fail have their figures in `signoff/pending`):
 
-- Flat timing: setup -0.009 ns at the slow corner in run M3 on one endpoint, from `cfg_ratio_d[3]`
-  into `u_segment.u_resampler.d3_minus_n[17]`, with the kit's cell Liberty. The sign-off command
-  reads the same top at +0.279 ns with the flow platform's copy, which is faster on this path; the
-  repair stage reads the kit's copy and had taken the path to +0.137 ns in its last round by
-  swapping pins, before routing the swapped nets again.
-- Two lane port budgets broken by output hold in flat timing: exchange slot 0 from lane 3 into
-  lane 2 by 0.085 ns at the slow corner (0.003 ns at the fast corner), and scan output at lane 2 by
-  0.037 ns at the fast corner. The top's tree hangs the lanes on its macro tree, and their
-  registers' mean arrivals differ by up to 0.32 ns (lane 2 at 3.485 ns, lane 3 at 3.165 ns, slow
-  corner); the budgets count from one mean arrival for every partition. A trial clock stage with a
-  tap buffer for each lane clock pin cleared their slew but not the spread
-  (`runs/moira_duc_route.rst`).
+- The bus plan check of the lane: the slot 1 exchange feedthroughs have no repeater of their own
+  at each port (32 of 64 feedthroughs, lane route 3). The flow's port buffering skips a net that
+  joins an input port straight to an output port; mending it means routing the lane again.
+- Thin margins in run N, all met: flat setup +0.004 ns at the slow corner with the kit's cell
+  Liberty (`u_segment.recip[9]` into `u_segment.u_gather.products[218]`), and lane 1's exchange
+  output hold budget into lane 0 at +0.003 ns at the fast corner. The ECO stage set the lanes'
+  clock arrivals by its choice of buffers, read back in trials, not by a target that it computes.
+- The lanes' `ring_clk` pins of lanes 0 and 3 still hang on one leaf buffer over 1.1 mm each, with
+  a slew of 0.36 ns at the slow corner; their registers' mean arrivals lie within 0.13 ns of each
+  other, and every ring budget holds.
 - The register tree's first split still runs through the gather column (between x = 1,500 and
   2,160 um), so launch and capture registers there hang on different halves about 0.8 ns apart;
-  run M3 closes those paths with output buffers and drive strength, not with the tree.
+  the repair stage closes those paths with output buffers and drive strength, not with the tree.
 - The routes that cross a bank row: nets from the capture registers south of a bank row to loads
   north of it run 2 to 4.4 mm through the gather column. The placement does not see that detour,
   and the repair stage buffers them after routing. One such net stopped run K's first attempt when
@@ -93,17 +92,17 @@ Open (the project's checks that fail have their figures in `signoff/pending`):
   repairs antennas at global routing by jumpers alone.
 - The window selection still sits in both SRAM pin channels, so its nets cross a bank row. Holding
   it in the gather column met timing at the clock tree (run E) but could not be routed.
-- The bus plan items that its check reports: the lane's slot 1 feedthroughs have no port buffers;
-  at the top in runs K and M3, one window span just over 500 um (lane 0, `win_in[13]`) and one
-  `core_rst_n` repeater of lane 3 in the channel between lanes 2 and 3, just above the south
-  channel.
-- The stricter antenna check accepts a ratio up to 1.1 times the kit's limit. On run M3 it flagged
-  3 gates of one net in the top's cells at 200.24 against 200 (Ant.b, Metal3 and up), which the
-  kit's deck and the sign-off command pass.
-- No uninterrupted `make signoff` from a clean checkout has run to its end since commit
-  `3b1c022`. One of commit `d7b5e96` (run M's flow) started beside run M and was stopped in its
-  top routing stage, so that runs M2 and M3 had the machine; one of commit `08292fc` ran through both
-  levels' flows and the lane's sign-off and was stopped as its top sign-off began.
+- The repair stage's maximum wire length equals the bus plan's 500 um repeater spacing, so routed
+  spans come out just below or above it; the ECO stage repeats the ones above (2 in run N). A
+  margin in the placement repair would need every top stage to run again.
+- The stricter antenna check accepts a ratio up to 1.1 times the kit's limit. On runs M3 and N it
+  flagged 3 gates of one net in the top's cells at 200.24 against 200 (Ant.b, Metal3 and up), which
+  the kit's deck and the sign-off command pass.
+- The clean-checkout `make signoff` of commit `83c03df` (run N's flow), started beside run N, had
+  rebuilt both levels when this was written: every database, netlist and view of both levels
+  equals the main build folder's, but for 3 bytes of the top's clock tree database, whose routed
+  database is equal again. Its sign-off runs and the project's checks had not ended. The last
+  uninterrupted one ran at commit `3b1c022`.
 - Two top sign-off runs side by side ran the machine out of memory (47 GB): one deck run of run I
   was killed. Run one top sign-off at a time.
 - The deck's back-end report of run H listed 2,054 Metal1 pin shapes off the 5 nm grid, in the
@@ -158,9 +157,12 @@ bus plan (`bus_plan.rst`), the design review (`design_review.rst`) and the integ
   not reach all its pins (`RSZ-0074`).
 - Global routing at the top takes about 10 to 20 minutes, most of it in timing-driven maze routing.
 - The flow and the flat timing script read the kit's cell Liberty and the sign-off command the flow
-  platform's copy, and they disagree on the top's setup by up to 0.3 ns: run M3's finish stage
-  read +0.31 ns on the nominal extraction, the sign-off command +0.279 ns and flat timing, on the
-  sign-off command's parasitics, -0.009 ns. Both the flow's own extraction and the sign-off
-  command's, read with the kit's Liberty, put run M's worst path at -0.514 ns.
+  platform's copy, and they disagree on the top's setup by up to 0.3 ns: run N's finish stage
+  read +0.31 ns on the nominal extraction, the sign-off command +0.280 ns and flat timing, on the
+  sign-off command's parasitics, +0.004 ns (run M3: -0.009 ns). Both the flow's own extraction and
+  the sign-off command's, read with the kit's Liberty, put run M's worst path at -0.514 ns.
+- The top's ECO stage names cells and nets of the repaired database that runs M3 and N share, and
+  stops at the first edit whose cell or net it does not find as it expects (shown by running it on
+  its own output). Any change before it in the flow means choosing its edits again.
 - The bench's runs use fixed seeds.
 - The output load of 10 fF on every port is not derived from a chip context.
