@@ -67,8 +67,8 @@ levels in both modes at both corners, with every boundary path and every lane po
 (run N); the bus plan check of the routed top (run N); the scan shift simulation of both levels,
 the four-state reset check and the floorplan check; the latency bench on the RTL and on layout
 netlists; the bus plan check, the flat timing script and the stricter antenna check, each shown to
-fail on bad inputs; CI (`make ci`, passed on commit `799d6c2` from a fresh clone with an empty home
-folder, in 12 minutes).
+fail on bad inputs; CI (`make ci`, passed on commit `795d3a7` from a fresh clone with an empty home
+folder, in 13 minutes).
 
 Open (the project's checks that fail have their figures in `signoff/pending`):
 
