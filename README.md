@@ -92,7 +92,7 @@ Open (the project's checks that fail have their figures in `signoff/pending`):
   repairs antennas at global routing by jumpers alone.
 - The window selection still sits in both SRAM pin channels, so its nets cross a bank row. Holding
   it in the gather column met timing at the clock tree (run E) but could not be routed.
-- The repair stage's maximum wire length equals the bus plan's 500 um repeater spacing, so routed
+- The placement repair's maximum wire length equals the bus plan's 500 um repeater spacing, so routed
   spans come out just below or above it; the ECO stage repeats the ones above (2 in run N). A
   margin in the placement repair would need every top stage to run again.
 - The stricter antenna check accepts a ratio up to 1.1 times the kit's limit. On runs M3 and N it
