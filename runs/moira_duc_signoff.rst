@@ -510,3 +510,18 @@ databases, netlist, abstract and timing views, and the top's synthesis netlist, 
 every repair round's database, the ECO stage's and the finish stage's databases, the final netlist
 and the timing views are identical. The top's clock tree database differs in 3 bytes of its
 19,589,090, and the routed database that follows from it is identical again.
+
+The run then went on without a stop. Both sign-off runs, with four jobs each, ended::
+
+    SIGNOFF PASS duc_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS moira_duc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check has nothing to compare in a clone outside the project's own folder. The top's
+figures equal run N's: setup +0.280 ns, hold +0.108 ns, 131.86 mW. Of the project's checks, the
+scan shift simulations, the four-state check, both latency runs, flat timing in both modes at both
+corners (setup +0.004 ns at the slow corner, hold +0.038 ns at the fast), the top's bus plan check
+(105 of 105), the stricter antenna check (the same 3 gates at 200.24), the floorplan checks of
+both levels and the failure cases of the bus plan, antenna and flat timing checks passed. The
+lane's bus plan check failed 1 of 31, the slot 1 feedthroughs that ``signoff/pending`` lists, so
+``make signoff`` ended with ``signoff: FAILED: busplan_duc_lane`` and exit status 2, after 5 hours
+52 minutes (5.5 GB at the most).

@@ -10,8 +10,8 @@ segment memory, the resampler, the register ring and four copies of one hardened
 ![The top after routing, four repair rounds and the ECO stage, run N](runs/images/moira_duc_route_n.png)
 
 The lane partition gives SIGNOFF PASS on its own, also from a clean checkout by `make signoff`.
-The top's latest run, N, gives SIGNOFF PASS with 30 checks, in the main build folder. It reuses
-run K's placement, clock tree and routing, runs the repair stage on the routed database in four
+The top's latest run, N, gives SIGNOFF PASS with 30 checks, in the main build folder and from a
+clean checkout by `make signoff`. It reuses run K's placement, clock tree and routing, runs the repair stage on the routed database in four
 rounds, and then a scripted ECO stage for what the rounds do not read: lanes 0 and 3 get their
 `core_clk` pins off a leaf buffer that drove both over 1.1 mm, so that the four lanes' registers
 arrive within 0.15 ns of each other instead of 0.32 ns; two 1x buffers and one gate on flat
@@ -32,7 +32,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
 | SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run N |
 | Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run N |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout by `make signoff`; 29 checks in the main build folder | `runs/moira_duc_signoff.rst`, commits `3b1c022` and `08292fc`, lane route 3 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout by `make signoff`; 29 checks in the main build folder | `runs/moira_duc_signoff.rst`, commits `3b1c022`, `08292fc` and `83c03df`, lane route 3 |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.423 ns (estimate) | lane route 3 |
 | Lane hold slack, every corner | at least 0 | +0.054 ns (estimate) | lane route 3 |
 | Lane static IR drop | 2.0% | 0.12%, ideal supplies at its pins | lane route 3 |
@@ -41,7 +41,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `runs/moira_duc_signoff.rst`, top run N |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in the main build folder and from a clean checkout by `make signoff` | `runs/moira_duc_signoff.rst`, top run N, commit `83c03df` |
 | Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations after each repair round and the ECO stage, no antenna net, deck and LVS pass (sign-off) | top runs K and N |
 | Top setup and hold, sign-off | at least 0 | setup +0.280 ns at the slow corner in `func`, met in both modes at every corner; hold +0.108 ns (estimate) | `signoff run`, top run N |
 | Top slew and capacitance, sign-off | within Liberty's limits | no slew, capacitance or fanout miss (estimate) | `signoff run`, top run N |
@@ -60,7 +60,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 Closed: the specification, the reference model and a bench of twelve runs that all pass on the RTL;
 the lane partition from RTL to GDS with SIGNOFF PASS, also from a clean checkout; the top to GDS
 with SIGNOFF PASS in the main build folder (run N: run K's routed database, four repair rounds and
-the ECO stage), its deck and LVS among the checks; repeatable builds of both levels, shown by a
+the ECO stage) and from a clean checkout of the same flow, its deck and LVS among the checks; repeatable builds of both levels, shown by a
 clean checkout whose every database, netlist and view equals the main build folder's (run K), and
 by run N's repair rounds, which rebuilt run M3's databases byte for byte; flat timing across both
 levels in both modes at both corners, with every boundary path and every lane port budget met
@@ -98,11 +98,10 @@ Open (the project's checks that fail have their figures in `signoff/pending`):
 - The stricter antenna check accepts a ratio up to 1.1 times the kit's limit. On runs M3 and N it
   flagged 3 gates of one net in the top's cells at 200.24 against 200 (Ant.b, Metal3 and up), which
   the kit's deck and the sign-off command pass.
-- The clean-checkout `make signoff` of commit `83c03df` (run N's flow), started beside run N, had
-  rebuilt both levels when this was written: every database, netlist and view of both levels
-  equals the main build folder's, but for 3 bytes of the top's clock tree database, whose routed
-  database is equal again. Its sign-off runs and the project's checks had not ended. The last
-  uninterrupted one ran at commit `3b1c022`.
+- `make signoff` from a clean checkout of commit `83c03df` (run N's flow) ran without a stop in
+  5 hours 52 minutes: both levels rebuilt equal to the main build folder's (but for 3 bytes of the
+  top's clock tree database), SIGNOFF PASS on both, and every project check passed except the
+  lane's bus plan check above, so it ended with `signoff: FAILED: busplan_duc_lane`.
 - Two top sign-off runs side by side ran the machine out of memory (47 GB): one deck run of run I
   was killed. Run one top sign-off at a time.
 - The deck's back-end report of run H listed 2,054 Metal1 pin shapes off the 5 nm grid, in the
