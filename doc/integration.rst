@@ -27,7 +27,14 @@ both levels' views from their routed databases. Both levels give SIGNOFF PASS (t
 route 5, see the README).
 
 Each timing view is written in a session with one corner loaded. With several corners loaded, the
-fast view would get the slow clock-to-output and hide hold misses above it.
+fast view would get the slow clock-to-output and hide hold misses above it. Each view is also
+written without the ports' driving cells, which the constraints give for the block's own runs:
+the timing model would count a port's driver into every arc from that port, the clock port's
+too, and the chip's own timing counts its driver a second time. Written with the drivers, the
+top's fast view of run Q gave clock-to-output about 0.1 ns later (2.46 against 2.36 ns at
+``dac_frame``) and a clock tree path of 0.87 against 0.78 ns, which would have hidden that much
+hold at the level above. The timing views are estimates, because they rest on the SRAMs' Liberty
+views.
 
 Clocks and resets
 -----------------

@@ -19,7 +19,26 @@ read_corners [list $view]
 if {$::env(SOURCE) ne "2_floorplan" && $::env(SOURCE) ne "3_place"} {
     set clock_tree_built 1
 }
-read_sdc $sdc_func
+# write_timing_model counts a port's driving cell into every arc from that port, the clock port's
+# too, which hides that much hold at the level above: the view reads the SDC without its drivers
+set sdc_in [open $sdc_func]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set kept {}
+set dropped 0
+foreach line [split $sdc_text "\n"] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        incr dropped
+    } else {
+        lappend kept $line
+    }
+}
+set sdc_views $out/reports/views_$view.sdc
+set sdc_out [open $sdc_views w]
+puts $sdc_out [join $kept "\n"]
+close $sdc_out
+puts "views: $dropped set_driving_cell lines left out of $sdc_views"
+read_sdc $sdc_views
 source $platform_dir/setRC.tcl
 if {[file exists $out/$::env(SOURCE).spef]} {
     read_spef $out/$::env(SOURCE).spef
