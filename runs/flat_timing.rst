@@ -326,7 +326,14 @@ shift, fast  +15.511        0             +0.043
 ============ ============== ============= ============
 
 Every mode passes at both corners. The worst setup path runs from ``u_segment.recip[9]`` into
-``u_segment.u_gather.products[298]``, with the kit's Liberty. Every boundary path meets; the
+``u_segment.u_gather.products[298]``, with the kit's Liberty. Its launch clock comes down the west
+half of the register tree (``clkbuf_1_0_*``) and reaches ``recip[9]`` at 4.511 ns, and its capture
+clock comes down the east half (``clkbuf_1_1_*``) and reaches ``products[298]`` at 3.870 ns after
+its edge; reconvergence gives back 0.130 ns of their common path. The tree's first split thus
+costs this path about 0.5 ns, as it did in runs I to N. A walk of run Q's final database down
+each half of the tree (``flow/scripts/tree_halves.tcl``, which counts the first cells below the
+buffers) found both halves among the gather column's registers: between x = 1,500 and 2,250 um,
+482 sinks hang under the west half and 917 under the east half. Every boundary path meets; the
 tightest are setup +2.739 ns (window, lane 3, slow corner) and hold +0.255 ns (IF out, lane 0, fast
 corner). At the slow corner, func mode:
 

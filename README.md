@@ -98,7 +98,11 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
 - In run N the register tree's first split ran through the gather column (between x = 1,500 and
   2,160 um), so launch and capture registers there hung on different halves about 0.8 ns apart;
   the repair stage closes such paths with output buffers and drive strength, not with the tree.
-  Run Q's tree was not read for this.
+  Run Q's flat timing shows the same on its worst path (+0.055 ns): `recip[9]` on the west half
+  at 4.511 ns, `products[298]` on the east half at 3.870 ns, with 0.130 ns given back by
+  reconvergence. A walk of run Q's final database down each half (`flow/scripts/tree_halves.tcl`)
+  found both halves among the gather column's registers (x = 1,500 to 2,250 um: 482 sinks under
+  the west half, 917 under the east half), so run Q's split runs through the column as run N's did.
 - The routes that cross a bank row: nets from the capture registers south of a bank row to loads
   north of it run 2 to 4.4 mm through the gather column. The placement does not see that detour,
   and the repair stage buffers them after routing. One such net stopped run K's first attempt when
