@@ -577,12 +577,45 @@ the kit's limit; it accepted 5 gates at 200.55 and 201.70 against 200 (Ant.b, Me
 runs M3 and N had 3 gates at 200.24. The run logs are not committed. ``make signoff`` was not run
 from a clean checkout of this flow.
 
-Clean checkout of commit ``fa4149a``, in part
----------------------------------------------
+Clean checkout of commits ``fa4149a`` and ``ff5dbb1``
+-----------------------------------------------------
 
-``make lane THREADS=8`` and then ``make place-top THREADS=8`` ran from a fresh clone of commit
-``fa4149a`` (run Q's flow) in a folder of its own, in 45 minutes. Compared by MD5 with run Q's
-build folder, the lane's routed database, its fourth repair round's and ECO stage's databases, its
-final database and netlist, its abstract and its three timing views, and the top's synthesis
-netlist, floorplan and placed database and placed netlist are identical. The top's clock tree,
-routing, repair rounds, ECO stage and sign-off were not rerun from that checkout.
+A fresh clone of commit ``fa4149a`` (run Q's flow) in a folder of its own on the build disk, with
+an empty build folder, ran ``make lane THREADS=8`` and ``make place-top THREADS=8`` in 45 minutes,
+and in a later sitting ``make top THREADS=8`` from the clock tree to the GDS in 1 hour 42 minutes.
+The clone was then brought forward to commit ``ff5dbb1``, whose flow differs only in the views
+script (the timing views are now written without the ports' driving cells), and ``make signoff
+THREADS=8`` rewrote both levels' views and ran the sign-off command and the project's checks in
+2 hours 40 minutes (6.1 GB at the most). No stage before the views ran twice.
+
+Compared by MD5 with run Q's build folder (whose views were rewritten by the same script): the
+lane's routed database, its fourth repair round's and ECO stage's databases, its final database
+and netlist, its abstract and its three timing views, and the top's synthesis netlist, floorplan,
+placed database, routed database, the four repair rounds' databases, the ECO stage's and the
+finish stage's databases, the final netlist, its abstract and its three timing views are
+identical. The top's clock tree database differs in 3 bytes of its 19,515,329, as in the clean
+checkout of ``83c03df``, and the routed database that follows from it is identical again. Both
+levels' GDS files hold the same records as run Q's but for the dates in their library and
+structure headers (8,819,053 records in the top's, 2,768,951 in the lane's), and both levels'
+SPEF files differ from run Q's only in their ``*DATE`` lines.
+
+Both sign-off runs, with four jobs each, ended::
+
+    SIGNOFF PASS duc_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS moira_duc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check has nothing to compare in a clone outside the project's own folder. The lane's run
+took 18 minutes and the top's 85 minutes, the deck last at 5,070 s. Their figures equal lane route
+5's and run Q's: the lane's setup +0.416 ns, hold +0.051 ns, 22.70 mW; the top's setup +0.348 ns,
+hold +0.156 ns, 131.97 mW (estimates, on the SRAMs' Liberty views).
+
+The project's checks in the same run: the scan shift simulations through every chain of both
+levels, the four-state check, the latency bench on the RTL and on the final netlists (20 and 3
+cycles in every lane), flat timing in both modes at both corners (setup +0.055 ns at the slow
+corner in func mode, hold +0.043 ns at the fast corner, as run Q), the bus plan checks (31 of 31 on
+the lane, 105 of 105 on the top) and their failure cases, the stricter antenna check of the top's
+GDS (no gate over 1.1 times the kit's limit; the same 5 gates at 200.55 and 201.70 against 200 as
+run Q), the failure cases of the antenna and flat timing checks, and the floorplan checks of both
+levels (17 of 17 and 45 of 45) all passed, and ``make signoff`` ended with ``signoff: PASS`` and
+exit status 0. The whole clean build, over its three sittings, took about 5 hours 7 minutes of
+running time. The run logs are not committed.

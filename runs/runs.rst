@@ -38,6 +38,7 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run Q       global route  -1.31    -35.21   -0.82     0 gcells    n/a 4,854,745
 ``moira_duc`` run Q, t1   GDS           +0.15    0.00     +0.08     0 gcells    0   4,879,807
 ``moira_duc`` run Q       SIGNOFF PASS  +0.38    0.00     +0.08     0 gcells    0   4,879,894
+``moira_duc`` Q, clean    SIGNOFF PASS  +0.38    0.00     +0.08     0 gcells    0   4,879,894
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
@@ -52,6 +53,8 @@ Run M2 stopped in its fourth repair round (``RSZ-0074``) and has no row. Runs N1
 ECO stage after run M3's rounds; run N1's finish figures were not kept, and it has no row. Runs P
 and Q placed and routed the top again over lane routes 4 and 5; run P was stopped in its first
 repair round, and run Q's rows are its global route, its first ECO trial and its final database.
+The "Q, clean" row is run Q's flow rebuilt from a clean checkout by ``make``, whose ``make
+signoff`` passed (``moira_duc_signoff.rst``); its finish figures equal run Q's.
 Runs A to Q are in ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.

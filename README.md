@@ -9,20 +9,20 @@ segment memory, the resampler, the register ring and four copies of one hardened
 
 ![The top after routing, four repair rounds and the ECO stage, run Q](runs/images/moira_duc_route_q.png)
 
-The lane partition gives SIGNOFF PASS on its own (route 5). Its ECO stage gives each slot 1
-exchange feedthrough a repeater at each port, so the lane now passes every check of the bus plan.
-The new lane's timing views moved the top's timing-driven placement, so the top was placed,
-clock-treed and routed again over them: its latest run, Q, gives SIGNOFF PASS with 29 checks (the
-lock check passes in the repository, not in its build folder). It
-runs the repair stage on the routed database in four rounds, and then a scripted ECO stage for
-what the rounds do not read: lanes 0 and 3 get their `core_clk` pins off a leaf buffer that drove
-both over 1.1 mm, so that the four lanes' registers arrive within 0.09 ns of each other; three 1x
-gates on flat timing's worst path get a buffer each; every lane's scan output gets a delay cell;
-and bus spans over 500 um get a repeater. Flat timing across both levels passes in both modes at
-both corners, every lane port budget holds, and both levels pass every check of the bus plan.
-Runs P and Q were built in a build folder of their own; `make signoff` from a clean checkout has
-not been run on this flow (it was on run N's, commit `83c03df`). The RTL is frozen, and the
-specification gives the outlines that go with it. What is closed and what is open is listed below.
+The lane partition gives SIGNOFF PASS on its own (route 5). Its ECO stage gives each slot 1 exchange
+feedthrough a repeater at each port, so the lane now passes every check of the bus plan. The new
+lane's timing views moved the top's timing-driven placement, so the top was placed, clock-treed and
+routed again over them: its latest run, Q, gives SIGNOFF PASS with 29 checks (the lock check passes
+in the repository, not in its build folder). It runs the repair stage on the routed database in four
+rounds, and then a scripted ECO stage for what the rounds do not read: lanes 0 and 3 get their
+`core_clk` pins off a leaf buffer that drove both over 1.1 mm, so that the four lanes' registers
+arrive within 0.09 ns of each other; three 1x gates on flat timing's worst path get a buffer each;
+every lane's scan output gets a delay cell; and bus spans over 500 um get a repeater. Flat timing
+across both levels passes in both modes at both corners, every lane port budget holds, and both
+levels pass every check of the bus plan. A clean checkout of run Q's flow rebuilt both levels
+identical to run Q, and its `make signoff` ended with `signoff: PASS`: both sign-off runs and every
+project check passed. The RTL is frozen, and the specification gives the outlines that go with it.
+What is closed and what is open is listed below.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
 | SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run Q |
 | Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run Q |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (route 5); route 3 also from a clean checkout by `make signoff` | `runs/duc_lane_route.rst`, lane route 5; `runs/moira_duc_signoff.rst`, commits `3b1c022`, `08292fc` and `83c03df`, lane route 3 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (route 5), also from a clean checkout by `make signoff` | `runs/duc_lane_route.rst`, lane route 5; `runs/moira_duc_signoff.rst`, clean checkout of commits `fa4149a` and `ff5dbb1` |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.416 ns (estimate) | lane route 5 |
 | Lane hold slack, every corner | at least 0 | +0.051 ns (estimate) | lane route 5 |
 | Lane static IR drop | 2.0% | 0.12%, ideal supplies at its pins | lane route 5 |
@@ -43,7 +43,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in run Q's build folder, the lock check not applicable there and passed in the repository; run N also from a clean checkout by `make signoff` | `runs/moira_duc_signoff.rst`, top run Q; top run N, commit `83c03df` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in run Q's build folder and 30 from a clean checkout by `make signoff`, the lock check not applicable outside the repository and passed in it | `runs/moira_duc_signoff.rst`, top run Q; clean checkout of commits `fa4149a` and `ff5dbb1` |
 | Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations after each repair round and the ECO stage, no antenna net, deck and LVS pass (sign-off) | top run Q |
 | Top setup and hold, sign-off | at least 0 | setup +0.348 ns at the slow corner in `func`, met in both modes at every corner; hold +0.156 ns (estimate) | `signoff run`, top run Q |
 | Top slew and capacitance, sign-off | within Liberty's limits | no slew, capacitance or fanout miss (estimate) | `signoff run`, top run Q |
@@ -52,7 +52,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Top setup and hold, flat, both corners | at least 0 | setup +0.055 ns (slow) and +2.288 ns (fast), hold +0.101 ns and +0.043 ns (estimate); every boundary path meets and every lane port budget holds | `runs/flat_timing.rst`, top run Q |
 | Top static IR drop | 1.0% | 0.188% on VDD and 0.134% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run Q |
 | Bus plan | every check of `doc/bus_plan.rst` | top 105 of 105; lane 31 of 31 | `runs/bus_plan_check.rst`, top run Q, lane route 5 |
-| Repeatable build | a clean checkout rebuilds the same design | every database, netlist and view of both levels identical to the main build folder's; GDS and SPEF differ in time stamps alone (run K); at commit `83c03df` the same, but for 3 bytes of the top's clock tree database (run N); at commit `fa4149a` (run Q's flow) the lane to its views and the top to placement rebuilt identical, the rest not rerun | `runs/moira_duc_signoff.rst`, runs K and N |
+| Repeatable build | a clean checkout rebuilds the same design | every database, netlist and view of both levels identical to the main build folder's; GDS and SPEF differ in time stamps alone (run K); at commit `83c03df` the same, but for 3 bytes of the top's clock tree database (run N); at commits `fa4149a` and `ff5dbb1` (run Q's flow) the same: GDS and SPEF differ in dates alone, the top's clock tree database in the same 3 bytes | `runs/moira_duc_signoff.rst`, runs K, N and Q |
 | Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run Q, lane route 5 |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | lane route 5 |
@@ -60,27 +60,26 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 ## Closed and open
 
 Closed: the specification, the reference model and a bench of twelve runs that all pass on the RTL;
-the lane partition from RTL to GDS with SIGNOFF PASS (route 5, and route 3 also from a clean
-checkout), with a repeater at each port of every exchange feedthrough; the top to GDS with SIGNOFF
-PASS (run Q: a new placement, clock tree and routing over lane route 5, four repair rounds and the
-ECO stage), its deck and LVS among the checks; repeatable builds of both levels, shown by a clean
-checkout whose every database, netlist and view equals the main build folder's (run K, and run N
-at commit `83c03df`), and by run N's repair rounds, which rebuilt run M3's databases byte for
-byte; flat timing across both levels in both modes at both corners, with every boundary path and
-every lane port budget met (run Q); the bus plan check of both routed levels (run Q, lane route 5);
-the scan shift simulation of both levels, the four-state reset check and the floorplan check; the
-latency bench on the RTL and on layout netlists; the bus plan check, the flat timing script, the
-stricter antenna check and the lane's ECO stage, each shown to fail on bad inputs; CI (`make ci`,
-passed on commit `fa4149a` from a fresh clone with an empty home folder, in 10 minutes).
+the lane partition from RTL to GDS with SIGNOFF PASS (route 5, also from a clean checkout), with a
+repeater at each port of every exchange feedthrough; the top to GDS with SIGNOFF PASS (run Q: a new
+placement, clock tree and routing over lane route 5, four repair rounds and the ECO stage), its deck
+and LVS among the checks; repeatable builds of both levels, shown by a clean checkout whose every
+database, netlist and view equals the main build folder's (run K, run N at commit `83c03df`, and run
+Q at commits `fa4149a` and `ff5dbb1`, whose `make signoff` passed every check), and by run N's
+repair rounds, which rebuilt run M3's databases byte for byte; flat timing across both levels in
+both modes at both corners, with every boundary path and every lane port budget met (run Q); the bus
+plan check of both routed levels (run Q, lane route 5); the scan shift simulation of both levels,
+the four-state reset check and the floorplan check; the latency bench on the RTL and on layout
+netlists; the bus plan check, the flat timing script, the stricter antenna check and the lane's ECO
+stage, each shown to fail on bad inputs; CI (`make ci`, passed on commit `4a2b1ad` from a fresh
+clone with an empty home folder, in 12 minutes).
 
 Open (`signoff/pending` lists the project's checks that fail, and has no row today):
 
-- `make signoff` from a clean checkout has not been run on run Q's flow: runs P and Q were built
-  in a build folder of their own, made from the committed files of this flow, and a whole clean
-  run takes about six hours. A clean checkout of commit `fa4149a` rebuilt the lane to its views,
-  its ECO stage included, and the top to placement, each database, netlist and view identical to
-  run Q's (MD5); the top's later stages were not rerun. The last whole run was of commit `83c03df`
-  (run N's flow), below.
+- The clean checkout of run Q's flow ran in three sittings, not in one `make signoff` call: the
+  lane and the top's placement at commit `fa4149a`, the top from its clock tree to GDS, and then,
+  at commit `ff5dbb1` (the views script changed, nothing before it), `make signoff`. Each sitting
+  went on from the build folder that the one before left.
 - Any change to the lane's timing views moves the top's timing-driven placement (runs P and Q
   placed differently from run N), and the top's ECO stage names cells and nets of the repaired
   database, so each lane change means choosing the top's edits again.
@@ -116,11 +115,6 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
 - The stricter antenna check accepts a ratio up to 1.1 times the kit's limit. On run Q it flagged 5
   gates at 200.55 and 201.70 against 200 (Ant.b, Metal2 and up), and on runs M3 and N 3 gates of
   one net at 200.24, which the kit's deck and the sign-off command pass.
-- `make signoff` from a clean checkout of commit `83c03df` (run N's flow) ran without a stop in
-  5 hours 52 minutes: both levels rebuilt equal to the main build folder's (but for 3 bytes of the
-  top's clock tree database), SIGNOFF PASS on both, and every project check passed except the
-  lane's bus plan check (the slot 1 feedthroughs, closed since by the lane's ECO stage), so it
-  ended with `signoff: FAILED: busplan_duc_lane`.
 - Two top sign-off runs side by side ran the machine out of memory (47 GB): one deck run of run I
   was killed. Run one top sign-off at a time.
 - The deck's back-end report of run H listed 2,054 Metal1 pin shapes off the 5 nm grid, in the
