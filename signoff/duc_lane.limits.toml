@@ -39,3 +39,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Outline fixed at RTL freeze: 705.12 x 1058.40 um core (1:1.5) at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 767200
+max = 767300

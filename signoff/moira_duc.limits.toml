@@ -69,3 +69,9 @@ input_pct = [0, 40]
 [[goal]]
 figure = "bench_min_dac_samples_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze: 5040.00 x 1678.32 um core (3:1)
+[[goal]]
+figure = "die_area_um2"
+min = 8550000
+max = 8552000
