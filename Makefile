@@ -165,3 +165,26 @@ ci:
 # Every level to GDS, then the sign-off command and the project's own checks
 signoff: lane top views
 	tests/signoff.sh
+
+# Hand-off views of both levels for chip integration, copied from the final files
+# The final files are named by their absolute paths, so that make finds none of the flow's rules for
+# them and never starts a stage. The build does not record its commit, so name the run and the
+# commit of its flow here whenever the build changes.
+HANDOFF_RUN ?= run Q
+HANDOFF_COMMIT ?= fa4149a
+HANDOFF_THREADS ?= 2
+HANDOFF_SIGNOFF_LANE ?= $(BUILD)/signoff/duc_lane
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/moira_duc
+HANDOFF_FINAL := $(abspath $(foreach level,duc_lane moira_duc,\
+    $(addprefix $(BUILD)/$(level)/,6_final.odb 6_final.gds 6_final.v 6_final.pwr.v views/$(level).lef \
+    $(foreach corner,slow typ fast,views/$(level)_$(corner).lib))))
+HANDOFF_SIGNOFF := $(abspath $(HANDOFF_SIGNOFF_LANE)/layout/final.odb $(HANDOFF_SIGNOFF_TOP)/layout/final.odb \
+    $(wildcard $(HANDOFF_SIGNOFF_LANE)/parasitics/*.spef $(HANDOFF_SIGNOFF_TOP)/parasitics/*.spef))
+.PHONY: handoff
+handoff: $(BUILD)/handoff/MANIFEST
+$(BUILD)/handoff/MANIFEST: $(HANDOFF_FINAL) $(HANDOFF_SIGNOFF) $(COMMON) flow/constraints/duc_lane.func.sdc \
+    flow/constraints/duc_lane.shift.sdc flow/constraints/moira_duc.func.sdc flow/constraints/moira_duc.shift.sdc \
+    flow/duc_lane/setup.tcl flow/moira_duc/setup.tcl flow/scripts/handoff.sh flow/scripts/handoff_sdc.tcl \
+    flow/scripts/handoff_manifest.py
+	BUILD=$(BUILD) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    HANDOFF_SIGNOFF_LANE=$(HANDOFF_SIGNOFF_LANE) HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) flow/scripts/handoff.sh
