@@ -40,8 +40,8 @@ fast   ``fast_1p32V_m40C``     ``fast_1p32V_m55C``     nominal extraction, capac
 The cell Liberty is the kit's own in ``libs.ref/sg13g2_stdcell/lib`` (revision 0.1.4), which the
 flow's finishing and views stages read. Each timing view was written in a session with its corner
 alone, on the finishing stage's nominal extraction and the functional constraints without the
-ports' driving cells, as the Views section of the Moira-DUC integration notes explains. The top's
-views read the lane's view of the same corner.
+ports' driving cells, as the section "Timing views and Liberty" of the Moira-DUC integration notes
+explains. The top's views read the lane's view of the same corner.
 
 The SPEF files are the sign-off command's extraction of the same final database. Before it copies
 them, ``make handoff`` compares the sign-off run's copy of the database with ``6_final.odb`` by
