@@ -128,7 +128,9 @@ for plusargs in "${runs[@]}"; do
     printf '%-32s PASS %6.2f s%s\n' "$name" "$seconds" "$figure"
   else
     printf '%-32s FAIL %6.2f s%s\n' "$name" "$seconds" "$figure"
-    { grep -E '^MISMATCH' "$log" | head -3; grep -E 'CHECK FAILED|^BENCH .*:' "$log" | head -10; } | sed 's/^/    /'
+    # a failing run may have no line of either kind, which must not stop the other runs
+    { grep -E '^MISMATCH' "$log" | head -3 || true; grep -E 'CHECK FAILED|^BENCH .*:' "$log" | head -10 || true; } \
+      | sed 's/^/    /'
     failed=$((failed + 1))
   fi
 done
