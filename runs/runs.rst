@@ -39,6 +39,12 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run Q, t1   GDS           +0.15    0.00     +0.08     0 gcells    0   4,879,807
 ``moira_duc`` run Q       SIGNOFF PASS  +0.38    0.00     +0.08     0 gcells    0   4,879,894
 ``moira_duc`` Q, clean    SIGNOFF PASS  +0.38    0.00     +0.08     0 gcells    0   4,879,894
+``moira_duc`` R, trial 1  global route  -4.65    -187.18  -2.14     0 gcells    n/a 4,859,791
+``moira_duc`` R, trial 2  global route  n/a      n/a      n/a       4,480       n/a n/a
+``moira_duc`` R, trial 3  global route  -0.53    -6.35    -1.09     0 gcells    n/a 4,865,994
+``moira_duc`` R, trial 3  first repair  -0.70    -17.29   -1.40     0 gcells    n/a n/a
+``moira_duc`` R, trial 4  global route  -0.64    -8.58    -1.52     0 gcells    n/a n/a
+``moira_duc`` R, trial 5  global route  -0.68    -11.22   -0.20     0 gcells    n/a n/a
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
@@ -55,9 +61,14 @@ and Q placed and routed the top again over lane routes 4 and 5; run P was stoppe
 repair round, and run Q's rows are its global route, its first ECO trial and its final database.
 The "Q, clean" row is run Q's flow rebuilt from a clean checkout by ``make``, whose ``make
 signoff`` passed (``moira_duc_signoff.rst``); its finish figures equal run Q's.
-Runs A to Q are in ``moira_duc_route.rst``; the second
+Run R is the top's flow with each fix at the stage that causes it, in a trial build folder of its
+own (``moira_duc_run_r.rst``): its second trial stopped at global routing with 4,480 gcells over
+capacity, and its third trial's first repair round was stopped in its incremental detailed routing
+(its row gives the timing that the round read before repairing). Runs A to Q are in
+``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.
 
 Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``,
+``moira_duc_run_r.rst``,
 ``bus_plan_check.rst``, ``flat_timing.rst``, ``moira_duc_signoff.rst``.

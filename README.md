@@ -21,8 +21,24 @@ every lane's scan output gets a delay cell; and bus spans over 500 um get a repe
 across both levels passes in both modes at both corners, every lane port budget holds, and both
 levels pass every check of the bus plan. A clean checkout of run Q's flow rebuilt both levels
 identical to run Q, and its `make signoff` ended with `signoff: PASS`: both sign-off runs and every
-project check passed. The RTL is frozen, and the specification gives the outlines that go with it.
-What is closed and what is open is listed below.
+project check passed. The RTL is frozen, and the specification gives the outlines that go with it;
+the locked limits hold those outlines as goals, which both levels meet. What is closed and what is
+open is listed below.
+
+A second top flow, run R, moves each class of violation that run Q's ECO stage repaired by name to
+the stage that causes it: an H-shaped clock branch to the four lane pins of each clock, hung where
+the lanes' registers meet the top's mean arrival; the gather column and the resampler, and each
+SRAM pin channel, on clock subtrees of their own; a registered reset copy beside each segment bank
+(an RTL change, with the specification's reset section and the reset tests to match); and a
+placement repair at 400 um and 0.75 ns of slew. Its ECO stage keeps only a query for long bus
+spans, which finds nothing to do on run Q's repaired database and leaves it unchanged. At global
+routing its trials read -0.53 to -0.68 ns of setup against run Q's -1.31 ns. The third trial's
+first repair round met hold misses of up to 1.4 ns, where the holding registers' clocks crossed the
+back-to-back bank rows, and its routing did not converge; the fifth trial keeps each SRAM pin
+channel's clocks within it and reads hold -0.20 ns at global routing against run Q's -0.82 ns.
+The fifth trial had not finished its repair rounds when this README was last updated. Run R's flow
+is on the branch `trial-r` and replaces run Q's on `main` only once its routed run gives SIGNOFF
+PASS with every project check (`runs/moira_duc_run_r.rst`).
 
 ## Targets and results
 
@@ -39,6 +55,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane hold slack, every corner | at least 0 | +0.051 ns (estimate) | lane route 5 |
 | Lane static IR drop | 2.0% | 0.12%, ideal supplies at its pins | lane route 5 |
 | Lane outline | 1:1.5 at 52% starting utilization | 705.12 x 1058.40 um, 52.4% | lane floorplan |
+| Outline goals | die area within the locked goals | lane 767,266 um2 (767,200 to 767,300), top 8,551,195 um2 (8,550,000 to 8,552,000) | `signoff run --only lock,placement,goals`, lane route 5 and top run Q |
 | Lane DRC and LVS | clean | 0 violations, LVS match | lane route 5 |
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
@@ -53,6 +70,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Top static IR drop | 1.0% | 0.188% on VDD and 0.134% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run Q |
 | Bus plan | every check of `doc/bus_plan.rst` | top 105 of 105; lane 31 of 31 | `runs/bus_plan_check.rst`, top run Q, lane route 5 |
 | Repeatable build | a clean checkout rebuilds the same design | every database, netlist and view of both levels identical to the main build folder's; GDS and SPEF differ in time stamps alone (run K); at commit `83c03df` the same, but for 3 bytes of the top's clock tree database (run N); at commits `fa4149a` and `ff5dbb1` (run Q's flow) the same: GDS and SPEF differ in dates alone, the top's clock tree database in the same 3 bytes | `runs/moira_duc_signoff.rst`, runs K, N and Q |
+| Hand-off views | every view with its checksum, a stand-alone SDC | GDS, LEF, Liberty at 3 corners, netlists, SPEF at 3 corners, SDC in both modes; the SDC check meets the finish report within 0.01 ns at both levels | `make handoff`, `tests/handoff/check_sdc.sh`, top run Q, lane route 5 |
 | Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run Q, lane route 5 |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | lane route 5 |
@@ -71,11 +89,28 @@ both modes at both corners, with every boundary path and every lane port budget 
 plan check of both routed levels (run Q, lane route 5); the scan shift simulation of both levels,
 the four-state reset check and the floorplan check; the latency bench on the RTL and on layout
 netlists; the bus plan check, the flat timing script, the stricter antenna check and the lane's ECO
-stage, each shown to fail on bad inputs; CI (`make ci`, passed on commit `4a2b1ad` from a fresh
-clone with an empty home folder, in 12 minutes).
+stage, each shown to fail on bad inputs; the hand-off views (`make handoff`, listed with their
+checksums in the document "Hand-off views") with stand-alone SDCs whose check meets the finish
+report and fails on five bad inputs; the integration notes in tables; the partition budget tables
+of the bus plan, generated from a run's flat timing logs by a script shown to fail on bad inputs;
+CI (`make ci`, passed on commit `52a3a1e` from a fresh clone with an empty home folder, in
+11 minutes).
 
 Open (`signoff/pending` lists the project's checks that fail, and has no row today):
 
+- Run R, the top's flow with each fix at its cause, is not yet signed off (see above). Its best
+  global routing read -0.53 ns, 6.1% of the period, and its latest -0.68 ns, against an aim of 5%
+  (-0.43 ns). The gather's products, the read offsets (`u_segment.offsets`, outside the column
+  subtree, as is the ingress's `accepted_count`) and bank 6's holding register lead the list. Two
+  nets of the tool's clock tree still cross the back-to-back bank rows. Its `ring_clk` branch
+  leaves the lanes' ring registers about 0.1 ns behind the top's, because the ring tree's earliest
+  node is its root buffer, and the ring output ports read -0.20 ns of hold at global routing.
+  The ECO stage's second-run check ran on run Q's database only.
+- One uninterrupted `make signoff` of run R's flow from a clean checkout has not been run, and
+  release 1.0 has not been made. Both wait for run R's sign-off.
+- The derived drivers and loads of the integration notes are not yet in the constraints, because a
+  change of the constraints rebuilds the top from its floorplan. Every run so far timed its inputs
+  from a `sg13g2_buf_4` and its outputs into 10 fF, the configuration's floor.
 - The clean checkout of run Q's flow ran in three sittings, not in one `make signoff` call: the
   lane and the top's placement at commit `fa4149a`, the top from its clock tree to GDS, and then,
   at commit `ff5dbb1` (the views script changed, nothing before it), `make signoff`. Each sitting
@@ -104,9 +139,15 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
   the west half, 917 under the east half), so run Q's split runs through the column as run N's did.
 - The routes that cross a bank row: nets from the capture registers south of a bank row to loads
   north of it run 2 to 4.4 mm through the gather column. The placement does not see that detour,
-  and the repair stage buffers them after routing. One such net stopped run K's first attempt when
-  the diodes' legalization made the incremental global route lose its detour, so the top now
-  repairs antennas at global routing by jumpers alone.
+  and the repair stage buffers them after routing. Run Q's routed top holds 331 nets over 1.5 mm
+  and twice their pins' spread, and about 420 nets of runs Q and R have pins in both pin channels.
+  Run R's trials did not remove the data nets: a 29.76 um channel between the bank columns
+  overfilled (4,480 gcells over capacity, all over the back-to-back rows). On the clock side,
+  subtrees for each pin channel's registers still left 6 clock nets across the rows, and clock
+  zones that keep each channel's taps, gates and subtrees within it left 2, both in the tool's own
+  tree. One such net stopped run K's first attempt when the diodes' legalization made the
+  incremental global route lose its detour, so the top now repairs antennas at global routing by
+  jumpers alone.
 - The window selection still sits in both SRAM pin channels, so its nets cross a bank row. Holding
   it in the gather column met timing at the clock tree (run E) but could not be routed.
 - The placement repair's maximum wire length equals the bus plan's 500 um repeater spacing, so routed
@@ -133,21 +174,46 @@ to a folder outside the checkout before you start.
 | `make lane`, `make top` | Each level to GDS and views |
 | `make views` | Abstract and timing views of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks: scan shift, the four-state check, both latencies on the RTL and the final netlists, flat timing in both modes at the slow and fast corners, the bus plan check of both routed databases, the floorplan check and the stricter antenna check of the top's GDS |
+| `make handoff` | The hand-off views of both levels in `build/handoff`, with their manifest; `tests/handoff/check_sdc.sh` then checks the stand-alone SDCs |
 | `tests/run_bench.sh` | The twelve bench runs on the RTL, or on the model with `model` |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the
 bus plan (`bus_plan.rst`), the design review (`design_review.rst`) and the integration notes
-(`integration.rst`). Run records are in `runs/`.
+(`integration.rst`), with the hand-off views (`handoff.rst`). Run records are in `runs/`.
 
 ## Known weaknesses
 
 - Mutant 5 of the top's draw, `u_lane1.u_exchange.east_e15` never reset, cannot be seen at the
-  ports. The register is reloaded at every edge and every legal reset clears its source, so it
-  survives.
-- Three mutants of the lane's draw survive: the `ring_frame.sv` byte counter, `u_mixer.sine_low_e12`
-  and `u_farrow.u_quadrature.a2_e4`, each never reset. Each register's input comes from registers
-  that the same reset clears, so it loads zero at the first edge of any legal reset and cannot
-  reach a port. The frame-strobe, commit-compare and CORE_READY mutants are now killed by the
+  ports. The register loads `xchg_e_in` at every core edge, and in lane 1 that port carries the
+  `sample_e14` registers of lanes 2 and 3 and a zero slot from lane 3's tied input. Those lanes take
+  their core reset from the same synchronizer through a stage of the same depth on the same clock,
+  so their samples are cleared asynchronously whenever lane 1 is in reset. One core edge with the
+  lane's reset low therefore loads the reset value, and the registers that read `east_e15`
+  (`east_previous` and the taps) are held in reset until that edge. In functional mode the
+  synchronizer and the lane stage keep the lane's reset low for the first three core edges after
+  `core_rst_n` rises, after any pulse that resets the synchronizer. With `test_mode` high the lane
+  takes the pin directly, so `core_rst_n` must be low at a core edge with setup and hold margin. Any
+  low time of 2 core cycles contains such an edge, and the minimum of 4 core cycles provides it. A
+  test-mode pulse with no core edge inside, which the minimum rules out, would leave the old value
+  to the taps at the first edge after the release.
+- Mutant 5 of the lane's draw, `u_mixer.sine_low_e12` never reset, survives for the same reason. The
+  register loads the product of `quadrature_e11` and the low byte of `sine_e11`. `quadrature_e11` is
+  the result register of `u_farrow.u_quadrature`, which the lane's core reset clears asynchronously,
+  so the product is zero at every core edge in reset whatever the NCO table returns. It needs the
+  same single core edge with the lane's reset low, which functional mode always gives and the
+  minimum core reset of 4 cycles gives in test mode.
+- Mutant 29 of the lane's draw, `u_farrow.u_quadrature.a2_e4` never reset, loads a sum of the four Q
+  samples of `window_e3`. The lane's core reset clears `window_e3` asynchronously, so the sum is
+  zero at every core edge in reset. The mutant needs one such edge, as above.
+- Mutant 109 of the lane's draw, the byte counter `count` of `ring_frame.sv` in `u_ring_node` never
+  reset, needs no edge in reset at all. The counter loads zero at every ring edge at which
+  `ring_in_frame` is low, and every decode of it is gated by `ring_in_frame`. The lane's
+  `ring_in_frame` is the previous node's frame register (for lane 0, the top's ring node), which the
+  ring reset clears asynchronously and which leaves reset at most one ring edge before the lane.
+  `ring_in_frame` therefore stays low through the lane's last ring edge in reset, or in test mode
+  through the first edge after the release, and the counter loads zero there before any frame byte
+  can reach it. The argument holds for a ring reset of any length.
+- The frame-strobe, commit-compare and CORE_READY mutants of the lane's draw are killed by the
   `after_reset` run.
 - Two of the `after_reset` steps rest on a reading of the interface document: a frame started one
   ring edge after a ring reset loses its first byte, and a write with GO set in its last byte.
@@ -184,4 +250,7 @@ bus plan (`bus_plan.rst`), the design review (`design_review.rst`) and the integ
   stopped it on a bad input whose edits were turned into no-ops. From a clean checkout it rebuilt
   route 5 byte for byte.
 - The bench's runs use fixed seeds.
-- The output load of 10 fF on every port is not derived from a chip context.
+- The ports are timed from a `sg13g2_buf_4` and into 10 fF. The integration notes derive each
+  interface's driver and load from the chip context, and estimate their effect on run Q's ports
+  (the worst port setup at the slow corner goes from 0.354 to 0.317 ns with the kit's Liberty),
+  but they are not yet in the constraints.
