@@ -202,3 +202,8 @@ ports (-0.20 ns), and the worst register hold is ``u_segment.row_a[1]`` at -0.10
 bank 6's ``hold_data[408]`` (-0.64 ns) lead the list, 0.25 ns over the aim of -0.43 ns. The fifth
 trial went on into detailed routing and its first repair round, whose results are not in this
 record.
+
+.. image:: images/moira_duc_run_r5_cts.png
+
+The picture is the fifth trial's clock stage image, reduced to 826 pixels wide and 64 colours with
+ImageMagick's ``convert``.
