@@ -199,9 +199,19 @@ worst register hold                   -1.09            -1.52            -0.10
 Hold at global routing is now better than run Q's (-0.82 ns). The worst hold is at the ring output
 ports (-0.20 ns), and the worst register hold is ``u_segment.row_a[1]`` at -0.10 ns. Setup lost
 0.15 ns against the third trial: the gather's products (-0.68 ns), the read offsets (-0.64 ns) and
-bank 6's ``hold_data[408]`` (-0.64 ns) lead the list, 0.25 ns over the aim of -0.43 ns. The fifth
-trial went on into detailed routing and its first repair round, whose results are not in this
-record.
+bank 6's ``hold_data[408]`` (-0.64 ns) lead the list, 0.25 ns over the aim of -0.43 ns.
+
+The fifth trial went on through detailed routing (15,175 violations at its first iteration, 0 at
+the end) and its first repair round, which read setup -0.77 ns (TNS -12.32 ns) and hold -0.05 ns
+on the extracted wires, against the third trial's -0.70 and -1.40 ns and run Q's -2.02 and
+-0.59 ns. It found 285 hold endpoints (third trial 963, run Q 857), inserted 272 hold buffers,
+changed 569 cells and 1,258 nets (run Q: 1,326 and 2,677), and its incremental routing converged
+as run Q's did (11,286, 1,565, 1,357, 0 violations), with one antenna net left for the next round.
+The second round then read setup -1.68 ns (TNS -23.37 ns) and hold +0.11 ns before repairing, with
+one slew miss of 3.35 ns at ``wire20253/A``, where run Q's second round read -0.32 ns: the first
+round's edits are timed without wires until the next round extracts them, as the README's known
+weaknesses say. The second round had not finished when this record was last written, and no stage
+after it has run.
 
 .. image:: images/moira_duc_run_r5_cts.png
 

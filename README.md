@@ -36,7 +36,9 @@ routing its trials read -0.53 to -0.68 ns of setup against run Q's -1.31 ns. The
 first repair round met hold misses of up to 1.4 ns, where the holding registers' clocks crossed the
 back-to-back bank rows, and its routing did not converge; the fifth trial keeps each SRAM pin
 channel's clocks within it and reads hold -0.20 ns at global routing against run Q's -0.82 ns.
-The fifth trial had not finished its repair rounds when this README was last updated. Run R's flow
+The fifth trial's first repair round routed cleanly with 285 hold endpoints (run Q: 857), and its
+second round, which read -1.68 ns of setup on the first round's output, had not finished when this
+README was last updated. Run R's flow
 is on the branch `trial-r` and replaces run Q's on `main` only once its routed run gives SIGNOFF
 PASS with every project check (`runs/moira_duc_run_r.rst`).
 
