@@ -210,8 +210,14 @@ as run Q's did (11,286, 1,565, 1,357, 0 violations), with one antenna net left f
 The second round then read setup -1.68 ns (TNS -23.37 ns) and hold +0.11 ns before repairing, with
 one slew miss of 3.35 ns at ``wire20253/A``, where run Q's second round read -0.32 ns: the first
 round's edits are timed without wires until the next round extracts them, as the README's known
-weaknesses say. The second round had not finished when this record was last written, and no stage
-after it has run.
+weaknesses say. The second round changed 63 cells and 173 nets, routed them with no violation and
+no antenna net left, and the third round read setup -0.71 ns (TNS -3.80 ns) and hold +0.13 ns before
+repairing (run Q: -0.24, -0.31 and +0.15 ns). The run was stopped there, at the end of the session
+that ran it. The rounds close setup slowly because their setup repair sizes cells and swaps pins
+but does not buffer, so the 0.71 ns left after two rounds is not likely to close in two more, and
+the ECO stage no longer has the named edits that closed run Q's last paths. The setup paths of the
+fifth trial at global routing (the products, the read offsets and the holding registers) are where
+the next trial has to gain.
 
 .. image:: images/moira_duc_run_r5_cts.png
 

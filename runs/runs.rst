@@ -46,6 +46,7 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` R, trial 4  global route  -0.64    -8.58    -1.52     0 gcells    n/a n/a
 ``moira_duc`` R, trial 5  global route  -0.68    -11.22   -0.20     0 gcells    n/a n/a
 ``moira_duc`` R, trial 5  second repair -1.68    -23.37   +0.11     0 gcells    n/a n/a
+``moira_duc`` R, trial 5  third repair  -0.71    -3.80    +0.13     0 gcells    n/a n/a
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
@@ -66,7 +67,8 @@ Run R is the top's flow with each fix at the stage that causes it, in a trial bu
 own (``moira_duc_run_r.rst``): its second trial stopped at global routing with 4,480 gcells over
 capacity, and its third trial's first repair round was stopped in its incremental detailed routing
 (its row gives the timing that the round read before repairing); the fifth trial's last row gives
-the timing that its second repair round read before repairing, on the first round's output. Runs A to Q are in
+the timing that its second and third repair rounds read before repairing, on the output of the
+round before. Runs A to Q are in
 ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.

@@ -36,9 +36,9 @@ routing its trials read -0.53 to -0.68 ns of setup against run Q's -1.31 ns. The
 first repair round met hold misses of up to 1.4 ns, where the holding registers' clocks crossed the
 back-to-back bank rows, and its routing did not converge; the fifth trial keeps each SRAM pin
 channel's clocks within it and reads hold -0.20 ns at global routing against run Q's -0.82 ns.
-The fifth trial's first repair round routed cleanly with 285 hold endpoints (run Q: 857), and its
-second round, which read -1.68 ns of setup on the first round's output, had not finished when this
-README was last updated. Run R's flow
+The fifth trial's first repair round routed cleanly with 285 hold endpoints (run Q: 857), and
+after two rounds it read setup -0.71 ns and hold +0.13 ns (run Q: -0.24 and +0.15 ns), where it
+was stopped. Run R's flow
 is on the branch `trial-r` and replaces run Q's on `main` only once its routed run gives SIGNOFF
 PASS with every project check (`runs/moira_duc_run_r.rst`).
 
@@ -102,7 +102,8 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
 
 - Run R, the top's flow with each fix at its cause, is not yet signed off (see above). Its best
   global routing read -0.53 ns, 6.1% of the period, and its latest -0.68 ns, against an aim of 5%
-  (-0.43 ns). The gather's products, the read offsets (`u_segment.offsets`, outside the column
+  (-0.43 ns), and its latest trial still read -0.71 ns after two repair rounds, which do not
+  buffer, so setup has to gain before routing. The gather's products, the read offsets (`u_segment.offsets`, outside the column
   subtree, as is the ingress's `accepted_count`) and bank 6's holding register lead the list. Two
   nets of the tool's clock tree still cross the back-to-back bank rows. Its `ring_clk` branch
   leaves the lanes' ring registers about 0.1 ns behind the top's, because the ring tree's earliest
