@@ -219,6 +219,53 @@ the ECO stage no longer has the named edits that closed run Q's last paths. The 
 fifth trial at global routing (the products, the read offsets and the holding registers) are where
 the next trial has to gain.
 
+Fifth trial to the finish
+-------------------------
+
+The fifth trial's database was taken on from its second repair round in the next session, by
+``make build/moira_duc/6_final.odb`` at the same commit. The third round read setup -0.71 ns before
+repairing and sized 21 cells up; the fourth read -0.16 ns (TNS -0.20 ns, 11 endpoints) and hold
++0.15 ns and sized 4. The ECO stage found ``eco: 0 bus spans over 500 um`` and wrote its input
+unchanged. The finish stage's extraction read setup +0.25 ns and hold +0.13 ns. The jump from the
+fourth round's -0.16 ns to +0.25 ns is the rounds' own parasitics, which are the extraction scaled
+for each corner, against the finish stage's extraction at both corners; sign-off's figures decide.
+
+The project's checks on that database (``tests/signoff.sh``'s steps, run one by one):
+
+========================= ===========================================================================
+Check                     Result
+========================= ===========================================================================
+scan, both levels         passed
+cross-checks, latency     passed, on the RTL and on the final netlists
+bus plan, lane            passed
+bus plan, top             failed: 102 of 105; a ``lane_ctl`` repeater of the repair rounds,
+                          ``wire20968``, stands at (2,802, 57) um in the channel between lanes 0
+                          and 1, where the plan allows none
+ECO second run, bad input passed
+lane clocks               ``core_clk`` spread 0.016 ns slow, 0.018 ns fast; ``ring_clk`` 0.062 ns
+                          slow, 0.060 ns fast, over the bus plan's 0.05 ns. The script reported
+                          the spread without judging it; judged, it fails
+floorplan, both levels    passed
+========================= ===========================================================================
+
+The top's sign-off (``signoff run signoff/moira_duc.toml -j 4``) failed its clocks step::
+
+    FAIL  clocks       15 of 16 items passed, 796 s
+        fail port_skew/func/slow_1p08V_125C/core_clk: 0.50705 ns (at most 0.5),
+        u_segment.u_ingress.accepted_count[12]$_DFFE_PN0P_/CLK at 4.611, mean 4.104; 1 of 147 port registers over
+
+and passed design, size, structure, equiv, crossings, parasitics, electrical, slack, bench,
+corners, routing, constrained, exceptions, sdc, antenna, placement, power, coverage, grid, rtl,
+ir, lvs, macros and gatesim. It was stopped then, with its drc and mutant steps unfinished, and the
+flat timing, antenna and ``make handoff`` steps were not run. Run R's fifth trial is therefore not
+signed off, and run Q's flow stays.
+
+The ``ring_clk`` branch is built like the ``core_clk`` branch and its nets are routed straight on
+Metal3 in the south channel, but its west pair node's input arrives 0.036 ns after the east one's,
+and the west pin drivers another 0.017 ns after the east ones: the branch's root net carries
+0.210 pF in the flow's extraction, against 0.154 pF for ``core_clk``'s, from the wires beside it in
+the south channel's west half.
+
 .. image:: images/moira_duc_run_r5_cts.png
 
 The picture is the fifth trial's clock stage image, reduced to 826 pixels wide and 64 colours with

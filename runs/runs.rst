@@ -47,6 +47,13 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` R, trial 5  global route  -0.68    -11.22   -0.20     0 gcells    n/a n/a
 ``moira_duc`` R, trial 5  second repair -1.68    -23.37   +0.11     0 gcells    n/a n/a
 ``moira_duc`` R, trial 5  third repair  -0.71    -3.80    +0.13     0 gcells    n/a n/a
+``moira_duc`` R, trial 5  fourth repair -0.16    -0.20    +0.15     0 gcells    n/a n/a
+``moira_duc`` R, trial 5  finish        +0.25    0.00     +0.13     0 gcells    0   4,864,131
+``moira_duc`` run S, S1   global route  -0.57    -8.69    -0.06     0 gcells    n/a n/a
+``moira_duc`` run S, S1   first repair  -0.90    -21.76   -0.08     0 gcells    n/a n/a
+``moira_duc`` run S, S3   global route  -0.42    -5.21    +0.01     0 gcells    n/a n/a
+``moira_duc`` run S, S3   finish        +0.16    0.00     +0.14     0 gcells    0   4,868,210
+``moira_duc`` run S, S4   global route  -0.55    -7.30    -0.05     0 gcells    n/a n/a
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
@@ -67,12 +74,15 @@ Run R is the top's flow with each fix at the stage that causes it, in a trial bu
 own (``moira_duc_run_r.rst``): its second trial stopped at global routing with 4,480 gcells over
 capacity, and its third trial's first repair round was stopped in its incremental detailed routing
 (its row gives the timing that the round read before repairing); the fifth trial's last row gives
-the timing that its second and third repair rounds read before repairing, on the output of the
-round before. Runs A to Q are in
+the timing that its second, third and fourth repair rounds read before repairing, on the output
+of the round before; its finish row is the flow's extraction, and its sign-off failed on one port
+register's skew. Run S (``moira_duc_run_s.rst``) fixes run R's faults at their causes in attempts
+S1 to S5; its repair rows, like run R's, give the timing that a round read before repairing, and
+S3's finish failed the scan shift, one DAC register having no clock. Runs A to Q are in
 ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.
 
 Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``,
-``moira_duc_run_r.rst``,
+``moira_duc_run_r.rst``, ``moira_duc_run_s.rst``,
 ``bus_plan_check.rst``, ``flat_timing.rst``, ``moira_duc_signoff.rst``.

@@ -1,0 +1,134 @@
+Top level: run S, the clock tree and the long nets at their causes
+===================================================================
+
+Run R's fifth trial reached the finish stage without a named edit, but its sign-off failed the
+port skew of ``accepted_count[12]`` by 7 ps, the bus plan check found a ``lane_ctl`` repeater in the
+channel between lanes 0 and 1, and the ``ring_clk`` lanes spread over 0.062 ns (see
+``moira_duc_run_r.rst``). Its global routing read -0.68 ns against the aim of -0.43 ns. Run S reads
+run R's fifth trial for the causes and moves each fix to the stage that makes the fault. It runs in
+trial build folders of its own (eight threads) over lane route 5. Its flow is on the branch
+``trial-s5``; run Q's flow stays on the main branch until a run of the new flow gives SIGNOFF PASS
+with every project check.
+
+Causes found in run R's fifth trial
+-----------------------------------
+
+A probe replayed run R's clock stage and printed the arrivals of the register tree's nodes after
+each step, and a second probe routed the clock stage's database globally without the stage's
+repair. Both read the slow corner.
+
+=================================== =====================================================================
+Finding                             Evidence
+=================================== =====================================================================
+The register tree's root and first  ``clkbuf_regs_0_core_clk`` and the buffers below it stood at x = 2,793
+split stood in the channel between  um, in the 20 um channel between lanes 0 and 1; their parent and children
+lanes 0 and 1                       stood in the gather column at x = 2,062 um. Two of those nets routed
+                                    round lane 0 through the south channel: 0.545 and 0.584 pF, 1.07 and
+                                    1.16 ns at global routing, against 0.16 pF on the placement estimate
+The column subtree arrived 0.9 ns   ``recip[5]`` at 4.66 ns and ``products[38]`` (pin channel subtree) at
+after the pin channel subtrees      3.77 ns already on the clock stage's own estimate; the subtree root's
+                                    node was measured before the root's wire loaded it, and the stage's
+                                    later taps moved it from 3.28 to 3.72 ns
+The read offsets, ``start_row`` and on the tool's tree at 4.16 to 4.27 ns beside the column subtree's
+``accepted_count`` sat outside the   4.49 to 4.53 ns; ``accepted_count[12]`` is the port register that
+column subtree                      failed sign-off's port skew
+413 nets joined both pin channels   52 from capture registers, the rest repeaters of placement's design
+at placement                        repair along straight lines across bank rows 1 and 2; at global
+                                    routing ``pin_data[24]`` into bank 6's ``hold_data[408]`` had a 2.73 ns
+                                    wire, ``start_row[1]`` into ``hold_row[62]`` one of 2.89 ns
+A ``lane_ctl`` repeater in a lane   the channels between the lanes were soft blockages, which
+channel                             legalization ignores
+=================================== =====================================================================
+
+Changes
+-------
+
+=============================================== ==============================================================
+Change                                          Where
+=============================================== ==============================================================
+Tree buffers in the lane row move to the row's  ``flow/moira_duc/clock.tcl``, after the tree builder
+edge nearest to their driver and loads: the
+gather column, the north or the south channel
+Tree buffers on nets that join both pin         ``flow/moira_duc/clock.tcl``
+channels move to the array's east side
+Every segment register in the gather column     ``flow/moira_duc/clock.tcl``
+hangs on the column subtree, the read offsets,
+``start_row`` and the ingress among them
+Each subtree root is chosen with itself off the ``flow/moira_duc/clock.tcl``
+tree, and the three subtrees are balanced
+against the plain registers' mean twice, until
+no root finds a better node
+Nets that join both pin channels lose           ``flow/moira_duc/channel_nets.tcl``, called by the clock stage
+placement's repeaters, take a buffer at each    before the tree
+channel's mouth and are repaired again with
+placement's limits
+The channels between the lanes are blocked      ``flow/moira_duc/floorplan.tcl``
+outside the band of the exchange pins
+Port drivers and loads from the integration     ``flow/constraints/moira_duc.func.sdc``, ``.shift.sdc``
+notes
+The lane clock report judges the bus plan's     ``flow/scripts/lane_clocks.tcl``, ``tests/lane_clocks/``
+0.05 ns
+=============================================== ==============================================================
+
+Attempts
+--------
+
+The first attempt (S1) had the lane row moves, the crossing-net moves, the balance and the lane
+channel blockages, with the port loads, from a new floorplan and placement. Its clock stage read
+setup +0.11 ns and hold +0.08 ns, and its global routing -0.57 ns (TNS -8.69 ns) and hold
+-0.06 ns, against -0.68 and -0.20 ns in run R's fifth trial. The worst path launched from
+``p_rem[1]`` on the column subtree at 4.33 ns and was captured at ``offsets[6]`` on the tool's tree
+at 3.59 ns; the next, ``start_row[1]`` into ``hold_row[62]``, had a 2.89 ns wire across the bank
+rows. Its detailed routing ended clean, and a first repair round, run by hand over it, read
+-0.90 ns (TNS -21.76 ns) on the extracted wires and found 620 hold endpoints before it was stopped.
+
+The second attempt (S2) put every segment register of the gather column on the column subtree and
+split the nets that join both pin channels with one buffer at the far channel's mouth. Its clock
+stage stopped with a Tcl error: the high channel's subtree root had been hung on its own output
+net, a loop, because the root was still on the tree while its node was chosen. With the root taken
+off first, the clock stage read setup -0.34 ns on the placement estimate: ``iq_data[54]`` ran from
+its port in the low channel to the column, into the high channel to a repeater that placement had
+put at the channel's west end (x = 29 um), and back to ``pin_data[54]`` in the column.
+
+The third attempt (S3) removes placement's repeaters from those nets first, 1,788 of them, then
+puts 660 buffers at the mouths of 330 nets; after the repair one net still joins both channels.
+Its clock stage read setup +0.13 ns and hold +0.08 ns on the true lengths. The lanes' registers
+arrive 0.21 ns after the top's mean for ``core_clk`` (4.705 against 4.496 ns), since the branch
+root's own wire to its node is not counted when the node is chosen; the spread between the lanes
+is 0.004 ns.
+
+S3 to the finish
+----------------
+
+S3 went on through detailed routing (clean) and the four repair rounds, which read before
+repairing -0.82 ns (TNS -11.59 ns, 613 hold endpoints, 550 hold buffers inserted), -0.49 ns,
+-0.18 ns and -0.23 ns. The ECO stage found no bus span over 500 um and wrote its input unchanged,
+and the finish stage's extraction read setup +0.16 ns and hold +0.14 ns. The scan shift of the top
+then failed: chain 8 gave no pattern back in 6,000 cycles, while the structural trace of the same
+database found all 3,317 flip-flops. ``dac_data[60]`` had no clock: the clock stage had hung its
+leaf buffer ``wire23608``, one that the tree builder put on a long clock wire, through a tap on
+that leaf's own output net, a loop. The scheduling of the DAC leaves left each leaf on the tree
+while it chose the leaf's node, the same fault as S2's. S3 is therefore not signed off.
+
+The project's checks on S3's database, from ``tests/signoff.sh``'s steps: the bus plan check passed
+105 of 105 on the top and 31 of 31 on the lane, the ECO stage's second run and its failing case
+passed, and the lane clock check passed with the four lanes' ``core_clk`` registers within 0.023 ns
+(slow) and 0.028 ns (fast), and their ``ring_clk`` registers within 0.049 and 0.040 ns, 1 ps under
+the plan's 0.05 ns at the slow corner; its failing case, lane 3 one buffer early, failed as it must.
+The ``ring_clk`` lanes 0 and 1 arrive about 0.045 ns after lanes 2 and 3, as in run R. The scan
+shift of the lane, the cross-checks, both latencies and both floorplan checks passed.
+
+S3's sign-off, run to its end beside the next attempt, failed these steps, all but the last from
+that loop: structure (the loop), crossings and constrained (``dac_data[60]`` without a clock), equiv
+and rtl (the loop and that register's clock; rtl also left 252 registers undecided), and clocks::
+
+    fail port_skew/func/slow_1p08V_125C/core_clk: 0.62589 ns (at most 0.5),
+    u_control.trigger_pin$_DFF_PN0_/CLK at 3.574, mean 4.2; 2 of 145 port registers over
+
+The subtrees had been brought to the plain registers' mean, which moved the mean of all registers
+later, while two port registers stayed on early leaves of the tool's tree.
+
+The fifth attempt (S5) takes each DAC leaf off the tree before its node is chosen, brings the leaves
+of the port registers outside the subtrees to the subtrees' arrival (two of them, 0.44 and 0.49 ns
+early), and stops the clock stage when any register clock pin sees no clock. Its clock stage
+hung ``wire23608`` on ``net23607``, the net before it, and every register sees a clock.

@@ -100,6 +100,21 @@ CI (`make ci`, passed on commit `52a3a1e` from a fresh clone with an empty home 
 
 Open (`signoff/pending` lists the project's checks that fail, and has no row today):
 
+- Closure at the cause. Run Q's ECO stage names cells and nets of its own repaired database. Runs
+  R and S move each fix to the stage that causes it, on trial branches, so that the ECO stage finds
+  everything by query and changes nothing on a second run (`runs/moira_duc_run_r.rst`,
+  `runs/moira_duc_run_s.rst`). Run R's fifth trial failed sign-off on one port register's skew
+  (0.507 ns against 0.5). Run S found the register tree's root in the channel between lanes 0 and
+  1, the column subtree 0.9 ns late, and 413 nets drawn straight across the back-to-back bank rows,
+  and fixed them in the clock stage; its third attempt read -0.42 ns at global routing (run Q:
+  -1.31 ns), within the aim of 5% of the period, and reached the finish at +0.16 ns of setup and
+  +0.14 ns of hold on the flow's extraction, with the bus plan, lane clock and ECO second-run checks
+  passing. Its sign-off failed: the clock stage had closed a loop that left one DAC register without
+  a clock, and two port registers stood up to 0.63 ns before the mean arrival. The fifth attempt, on the
+  branch `trial-s5`, fixes both in the clock stage and was still running when this was written.
+  Run Q's flow stays on this branch until a run of the new flow gives SIGNOFF PASS with every
+  project check, and one uninterrupted `make signoff` from a clean checkout of it is still to run.
+
 - Run R, the top's flow with each fix at its cause, is not yet signed off (see above). Its best
   global routing read -0.53 ns, 6.1% of the period, and its latest -0.68 ns, against an aim of 5%
   (-0.43 ns), and its latest trial still read -0.71 ns after two repair rounds, which do not
