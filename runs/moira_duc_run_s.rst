@@ -132,3 +132,60 @@ The fifth attempt (S5) takes each DAC leaf off the tree before its node is chose
 of the port registers outside the subtrees to the subtrees' arrival (two of them, 0.44 and 0.49 ns
 early), and stops the clock stage when any register clock pin sees no clock. Its clock stage
 hung ``wire23608`` on ``net23607``, the net before it, and every register sees a clock.
+
+S5 to sign-off
+--------------
+
+S5's global routing read -0.51 ns (TNS -6.27 ns) and hold +0.02 ns, with no gcell over capacity:
+the new leaf and port moves shifted the tree by a little, and the worst path is again ``recip[7]``
+into ``products[279]``. Detailed routing ended clean, and the four repair rounds read before
+repairing -1.00 ns (TNS -13.19 ns; 553 hold endpoints, 521 hold buffers inserted), -0.71 ns,
+-0.08 ns and -0.13 ns, with hold +0.15 ns from the second round on. The ECO stage found no bus span
+over 500 um and wrote its input unchanged, and the finish stage's extraction read setup +0.27 ns and
+hold +0.15 ns, with a design area of 4,867,825 um2.
+
+The project's checks, from ``tests/signoff.sh``'s steps (``/var/cache`` build folder, commit
+``e50a6c2`` and the one after it on ``trial-s5``):
+
+========================= ===========================================================================
+Check                     Result
+========================= ===========================================================================
+scan, both levels         passed; the top's chain 8 shifts its 3,317 flip-flops
+cross-checks, latency     passed, on the RTL and on the final netlists
+bus plan                  passed, 105 of 105 on the top and 31 of 31 on the lane
+ECO second run            passed: 0 bus spans, the same database; its failing case passed
+lane clocks               passed: ``core_clk`` 0.039 ns (slow) and 0.036 ns (fast), ``ring_clk``
+                          0.042 and 0.037 ns, against 0.05 ns; its failing case passed
+floorplan, both levels    passed
+========================= ===========================================================================
+
+The top's sign-off failed its clocks step on one port register::
+
+    FAIL  clocks       15 of 16 items passed, 421 s
+        fail port_skew/func/slow_1p08V_125C/core_clk: 0.58687 ns (at most 0.5),
+        iq_ready$_DFF_PN0_/CLK at 4.836, mean 4.249; 1 of 146 port registers over
+
+Every other step that had ended passed: design, size, structure, equiv, crossings, parasitics,
+electrical, slack, corners, placement, antenna, bench, constrained, exceptions, sdc, grid, gatesim,
+coverage, power, macros, routing, ir, rtl, mutants and lvs. Its drc step had not ended when this
+record was written, and the flat timing, antenna and ``make handoff`` steps, which follow it, had
+not run. A probe of the routed database with the flow's extraction
+(``iq_ready`` 4.689 ns against a mean of 4.128 ns) agreed with sign-off to 0.03 ns.
+
+``iq_ready``'s register stands in the gather column at (1,585, 763) um. The clock stage moved its
+leaf to the subtrees' arrival, 4.40 ns on the placement estimate, by a tap on a leaf net of the high
+channel's subtree, whose wire then runs down the column to it. Two faults remain there: the port
+registers were aimed at the subtrees' arrival, which stands about 0.15 ns after the mean arrival of
+all registers that the port budgets and sign-off count from, and a tap on another subtree's leaf
+net adds a wire that the node's own arrival does not show.
+
+S6, aimed at the mean
+---------------------
+
+The sixth attempt (S6, branch ``trial-s6``) brings the port registers outside the subtrees to the
+mean arrival of all registers, after the last subtree balance, in up to three rounds that measure
+the tree again and move any port register more than 0.15 ns from the mean. Its first try stopped
+in the second round: a leaf moved in the first round hung on a tap of its own name, which the new
+tap could not take; the old tap now goes with the old node. At the clock stage two port registers
+stood more than 0.15 ns from the mean of 4.507 ns, and after the rounds one at +0.285 ns, for which
+no nearer node was found. S6 was being routed when this record was written; it has no sign-off yet.

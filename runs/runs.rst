@@ -54,6 +54,8 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run S, S3   global route  -0.42    -5.21    +0.01     0 gcells    n/a n/a
 ``moira_duc`` run S, S3   finish        +0.16    0.00     +0.14     0 gcells    0   4,868,210
 ``moira_duc`` run S, S4   global route  -0.55    -7.30    -0.05     0 gcells    n/a n/a
+``moira_duc`` run S, S5   global route  -0.51    -6.27    +0.02     0 gcells    n/a n/a
+``moira_duc`` run S, S5   finish        +0.27    0.00     +0.15     0 gcells    0   4,867,825
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
@@ -78,7 +80,8 @@ the timing that its second, third and fourth repair rounds read before repairing
 of the round before; its finish row is the flow's extraction, and its sign-off failed on one port
 register's skew. Run S (``moira_duc_run_s.rst``) fixes run R's faults at their causes in attempts
 S1 to S5; its repair rows, like run R's, give the timing that a round read before repairing, and
-S3's finish failed the scan shift, one DAC register having no clock. Runs A to Q are in
+S3's finish failed the scan shift, one DAC register having no clock; S5's sign-off failed on one
+port register's skew. Runs A to Q are in
 ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.

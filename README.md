@@ -110,10 +110,15 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
   -1.31 ns), within the aim of 5% of the period, and reached the finish at +0.16 ns of setup and
   +0.14 ns of hold on the flow's extraction, with the bus plan, lane clock and ECO second-run checks
   passing. Its sign-off failed: the clock stage had closed a loop that left one DAC register without
-  a clock, and two port registers stood up to 0.63 ns before the mean arrival. The fifth attempt, on the
-  branch `trial-s5`, fixes both in the clock stage and was still running when this was written.
-  Run Q's flow stays on this branch until a run of the new flow gives SIGNOFF PASS with every
-  project check, and one uninterrupted `make signoff` from a clean checkout of it is still to run.
+  a clock, and two port registers stood up to 0.63 ns before the mean arrival. The fifth attempt
+  (branch `trial-s5`) fixed both, reached the finish at +0.27 ns and +0.15 ns, passed the scan
+  shift, the bus plan, the lane clock and ECO second-run checks (`make ci` passed on it from a
+  fresh clone), and every sign-off step that had ended but one: `iq_ready`'s register arrived
+  0.587 ns after the mean, over the 0.5 ns port skew limit, because the port registers were aimed
+  at the subtrees' arrival and not at the mean. The sixth attempt (branch `trial-s6`) aims them at
+  the mean and had not reached sign-off at the end of this session. Run Q's flow stays on this
+  branch until a run of the new flow gives SIGNOFF PASS with every project check, and one
+  uninterrupted `make signoff` from a clean checkout of it is still to run.
 
 - Run R, the top's flow with each fix at its cause, is not yet signed off (see above). Its best
   global routing read -0.53 ns, 6.1% of the period, and its latest -0.68 ns, against an aim of 5%
