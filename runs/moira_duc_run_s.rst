@@ -165,12 +165,32 @@ The top's sign-off failed its clocks step on one port register::
         fail port_skew/func/slow_1p08V_125C/core_clk: 0.58687 ns (at most 0.5),
         iq_ready$_DFF_PN0_/CLK at 4.836, mean 4.249; 1 of 146 port registers over
 
-Every other step that had ended passed: design, size, structure, equiv, crossings, parasitics,
-electrical, slack, corners, placement, antenna, bench, constrained, exceptions, sdc, grid, gatesim,
-coverage, power, macros, routing, ir, rtl, mutants and lvs. Its drc step had not ended when this
-record was written, and the flat timing, antenna and ``make handoff`` steps, which follow it, had
-not run. A probe of the routed database with the flow's extraction
-(``iq_ready`` 4.689 ns against a mean of 4.128 ns) agreed with sign-off to 0.03 ns.
+The run ended with the tool's line::
+
+    SIGNOFF FAIL moira_duc (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, rebuilt, faults, record
+
+drc (4,598 s) and lvs among the 28. It ran with ``--record``, whose new ``runs/signoff.csv`` was not
+kept, since the run failed. A probe of the routed database with the flow's extraction (``iq_ready``
+4.689 ns against a mean of 4.128 ns) agreed with sign-off to 0.03 ns. The stricter antenna check
+passed, and its failing case too.
+
+Flat timing across both levels failed in three of its four runs:
+
+========================= ===========================================================================
+Run                       Result
+========================= ===========================================================================
+func, slow                worst setup -0.080 ns (TNS -0.140 ns), ``u_core_reset.stage2`` into
+                          ``dac_data[38]``'s reset; hold +0.108 ns; the lanes' ``scan_in`` setup
+                          budget broken by 0.260 to 0.310 ns at all four lanes
+func, fast                ``scan_in[1]`` into lane 1 under its hold budget of 0 by 0.003 ns
+shift, fast               the same ``scan_in[1]`` hold figure
+shift, slow               passed
+========================= ===========================================================================
+
+The lanes' ``core_clk`` registers arrive about 0.2 ns before the top's mean in this database (3.91
+to 3.95 ns against 4.13 ns at the slow corner), against the 0.21 ns after it at S3's clock stage, so
+the top-to-lane scan hop has that much less setup time. The reset path into the DAC registers has
+not been read further. Both are open for the next attempt.
 
 ``iq_ready``'s register stands in the gather column at (1,585, 763) um. The clock stage moved its
 leaf to the subtrees' arrival, 4.40 ns on the placement estimate, by a tap on a leaf net of the high

@@ -113,9 +113,11 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
   a clock, and two port registers stood up to 0.63 ns before the mean arrival. The fifth attempt
   (branch `trial-s5`) fixed both, reached the finish at +0.27 ns and +0.15 ns, passed the scan
   shift, the bus plan, the lane clock and ECO second-run checks (`make ci` passed on it from a
-  fresh clone), and every sign-off step that had ended but one: `iq_ready`'s register arrived
-  0.587 ns after the mean, over the 0.5 ns port skew limit, because the port registers were aimed
-  at the subtrees' arrival and not at the mean. The sixth attempt (branch `trial-s6`) aims them at
+  fresh clone), and 28 of the 29 sign-off steps, drc and lvs among them: `iq_ready`'s register arrived 0.587 ns
+  after the mean, over the 0.5 ns port skew limit, because the port registers were aimed at the
+  subtrees' arrival and not at the mean. Its flat timing also failed: -0.080 ns of setup on the
+  reset path into a DAC register, and the lanes' `scan_in` budgets, broken by up to 0.31 ns of
+  setup and 0.003 ns of hold, with the lanes' registers 0.2 ns before the top's. The sixth attempt (branch `trial-s6`) aims them at
   the mean and had not reached sign-off at the end of this session. Run Q's flow stays on this
   branch until a run of the new flow gives SIGNOFF PASS with every project check, and one
   uninterrupted `make signoff` from a clean checkout of it is still to run.
