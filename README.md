@@ -113,29 +113,20 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
   a clock, and two port registers stood up to 0.63 ns before the mean arrival. The fifth attempt
   (branch `trial-s5`) fixed both, reached the finish at +0.27 ns and +0.15 ns, passed the scan
   shift, the bus plan, the lane clock and ECO second-run checks (`make ci` passed on it from a
-  fresh clone), and 28 of the 29 sign-off steps, drc and lvs among them: `iq_ready`'s register arrived 0.587 ns
-  after the mean, over the 0.5 ns port skew limit, because the port registers were aimed at the
+  fresh clone), and 28 of the 29 sign-off steps, drc and lvs among them: `iq_ready`'s register
+  arrived 0.587 ns after the mean, over the 0.5 ns port skew limit, because the port registers were aimed at the
   subtrees' arrival and not at the mean. Its flat timing also failed: -0.080 ns of setup on the
   reset path into a DAC register, and the lanes' `scan_in` budgets, broken by up to 0.31 ns of
-  setup and 0.003 ns of hold, with the lanes' registers 0.2 ns before the top's. The sixth attempt (branch `trial-s6`) aims them at
-  the mean and had not reached sign-off at the end of this session. Run Q's flow stays on this
-  branch until a run of the new flow gives SIGNOFF PASS with every project check, and one
+  setup and 0.003 ns of hold, with the lanes' registers 0.2 ns before the top's. The sixth attempt
+  (branch `trial-s6`) aims the port registers at the mean and had not reached sign-off when this
+  was written. Run Q's flow stays on this branch until a run of the new flow gives SIGNOFF PASS with every project check, and one
   uninterrupted `make signoff` from a clean checkout of it is still to run.
 
-- Run R, the top's flow with each fix at its cause, is not yet signed off (see above). Its best
-  global routing read -0.53 ns, 6.1% of the period, and its latest -0.68 ns, against an aim of 5%
-  (-0.43 ns), and its latest trial still read -0.71 ns after two repair rounds, which do not
-  buffer, so setup has to gain before routing. The gather's products, the read offsets (`u_segment.offsets`, outside the column
-  subtree, as is the ingress's `accepted_count`) and bank 6's holding register lead the list. Two
-  nets of the tool's clock tree still cross the back-to-back bank rows. Its `ring_clk` branch
-  leaves the lanes' ring registers about 0.1 ns behind the top's, because the ring tree's earliest
-  node is its root buffer, and the ring output ports read -0.20 ns of hold at global routing.
-  The ECO stage's second-run check ran on run Q's database only.
-- One uninterrupted `make signoff` of run R's flow from a clean checkout has not been run, and
-  release 1.0 has not been made. Both wait for run R's sign-off.
-- The derived drivers and loads of the integration notes are not yet in the constraints, because a
-  change of the constraints rebuilds the top from its floorplan. Every run so far timed its inputs
-  from a `sg13g2_buf_4` and its outputs into 10 fF, the configuration's floor.
+- Release 1.0 has not been made: it waits for the new flow's sign-off and its uninterrupted
+  `make signoff` from a clean checkout.
+- The derived drivers and loads of the integration notes are in the constraints of run S's
+  branches only; run Q's flow on this branch times its inputs from a `sg13g2_buf_4` and its
+  outputs into 10 fF, the configuration's floor.
 - The clean checkout of run Q's flow ran in three sittings, not in one `make signoff` call: the
   lane and the top's placement at commit `fa4149a`, the top from its clock tree to GDS, and then,
   at commit `ff5dbb1` (the views script changed, nothing before it), `make signoff`. Each sitting
