@@ -208,4 +208,13 @@ the tree again and move any port register more than 0.15 ns from the mean. Its f
 in the second round: a leaf moved in the first round hung on a tap of its own name, which the new
 tap could not take; the old tap now goes with the old node. At the clock stage two port registers
 stood more than 0.15 ns from the mean of 4.507 ns, and after the rounds one at +0.285 ns, for which
-no nearer node was found. S6 was being routed when this record was written; it has no sign-off yet.
+no nearer node was found. Its global routing read -0.53 ns (TNS -6.05 ns) and hold +0.02 ns, and
+the four repair rounds read before repairing -0.90 ns (TNS -16.78 ns), -0.15 ns, -0.15 ns and
+-0.19 ns. The ECO stage found no bus span over 500 um, and the finish stage's extraction read setup
++0.14 ns and hold +0.14 ns. On the routed database with the flow's extraction, the port registers
+stand within 0.140 ns of the mean of 4.103 ns (``iq_ready`` the farthest, against 0.561 ns in S5),
+and the lane clock check passes: ``core_clk`` spread 0.031 ns at both corners, ``ring_clk`` 0.044
+and 0.038 ns. The lanes' ``core_clk`` registers arrive 0.25 to 0.28 ns before the top's mean, as in
+S5, so the lanes' ``scan_in`` setup budgets that S5's flat timing broke are likely to break again.
+S6's sign-off, flat timing and the other project checks had not been run when this record was
+written.

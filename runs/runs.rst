@@ -56,6 +56,8 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run S, S4   global route  -0.55    -7.30    -0.05     0 gcells    n/a n/a
 ``moira_duc`` run S, S5   global route  -0.51    -6.27    +0.02     0 gcells    n/a n/a
 ``moira_duc`` run S, S5   finish        +0.27    0.00     +0.15     0 gcells    0   4,867,825
+``moira_duc`` run S, S6   global route  -0.53    -6.05    +0.02     0 gcells    n/a n/a
+``moira_duc`` run S, S6   finish        +0.14    0.00     +0.14     0 gcells    0   4,868,632
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C

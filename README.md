@@ -118,8 +118,10 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
   subtrees' arrival and not at the mean. Its flat timing also failed: -0.080 ns of setup on the
   reset path into a DAC register, and the lanes' `scan_in` budgets, broken by up to 0.31 ns of
   setup and 0.003 ns of hold, with the lanes' registers 0.2 ns before the top's. The sixth attempt
-  (branch `trial-s6`) aims the port registers at the mean and had not reached sign-off when this
-  was written. Run Q's flow stays on this branch until a run of the new flow gives SIGNOFF PASS with every project check, and one
+  (branch `trial-s6`) aims the port registers at the mean: it reached the finish at +0.14 ns and
+  +0.14 ns with every port register within 0.14 ns of the mean on the flow's extraction, but its
+  lanes' registers still arrive 0.25 ns before the top's, and its sign-off and flat timing had not
+  been run when this was written. Run Q's flow stays on this branch until a run of the new flow gives SIGNOFF PASS with every project check, and one
   uninterrupted `make signoff` from a clean checkout of it is still to run.
 
 - Release 1.0 has not been made: it waits for the new flow's sign-off and its uninterrupted
