@@ -218,3 +218,145 @@ and 0.038 ns. The lanes' ``core_clk`` registers arrive 0.25 to 0.28 ns before th
 S5, so the lanes' ``scan_in`` setup budgets that S5's flat timing broke are likely to break again.
 S6's sign-off, flat timing and the other project checks had not been run when this record was
 written.
+
+S6's sign-off failed its clocks step on one DAC register, and was stopped during drc::
+
+    FAIL  clocks       15 of 16 items passed, 519 s
+        fail port_skew/func/slow_1p08V_125C/core_clk: 0.51432 ns (at most 0.5),
+        dac_data[60]$_DFF_PN0_/CLK at 3.71, mean 4.224; 1 of 146 port registers over
+
+Every step that had ended before it was stopped passed: 25 of them, lvs among them. Flat timing
+was run once, at the slow corner in ``func`` with the flow's extraction of the top: setup +0.138 ns
+and hold +0.108 ns, the reset path into the DAC registers met, and one budget broken, lane 2's
+``scan_in[0]`` at 3.765 ns against 3.472 ns. That input comes straight from the port ``scan_in[4]``
+through two delay cells that the clock stage's hold repair put in, when the placement estimate had
+the lanes' registers after the top's mean at the fast corner. After routing the lanes' registers
+stood 0.20 to 0.23 ns before it (3.878 to 3.909 ns against 4.103 ns at the slow corner).
+
+A probe of S6's routed database compared the flow's extraction with the placement estimate along
+the lane branch and the DAC leaves:
+
+================================================= ============== ============== ==========
+Slow corner, ns                                   estimate       routed         difference
+================================================= ============== ============== ==========
+Mean arrival of the top's ``core_clk`` registers  4.517          4.103          -0.414
+Branch root input (``lane_core_clk/A``)           2.468          1.854          -0.614
+Lane 0's ``core_clk`` pin                         3.410          2.514          -0.896
+================================================= ============== ============== ==========
+
+The branch root hung on the last of the tool's delay buffers, 1.5 mm west of it, through one wire:
+0.370 ns and 0.705 ns of slew at the root on the estimate, 0.057 ns and 0.125 ns after routing. The
+flow's clock wire setting (2.49 ohm/um) is several times the resistance of the Metal3 to Metal5
+layers that the clock routes on. ``dac_data[60]``'s leaf (a wire buffer of the tool's tree) stood
+858 um from its register, and the other DAC leaves' taps hung about 850 um from their node, so that
+routing put the DAC registers 0.3 to 0.5 ns before the arrival that the estimate gave them.
+
+S7 and S8, repeated clock wires
+-------------------------------
+
+The seventh attempt (S7, branch ``trial-s7``) repeats every wire that the clock stage adds to the
+lane branches at most every 400 um, below the bus plan's 500 um spacing, hangs the branch root in
+rounds that measure the lanes' registers with the repeated feed in place, and removes the clock
+buffers left without loads at the end of the stage (five in S6, four of them the tool's delay
+buffers). At the clock stage the lanes' ``core_clk`` registers stood +0.045 ns from the top's mean
+after two rounds, and the ``ring_clk`` registers 0.000 ns. Its global routing read -0.48 ns (TNS
+-5.40 ns) and hold -0.07 ns. After its first repair round the flow's extraction put the lanes'
+``core_clk`` registers 0.10 ns before the top's mean of 4.082 ns (S6: 0.22 ns), and the ``ring_clk``
+registers 0.12 ns after the top's 1.981 ns. It was stopped in its second repair round, because its
+DAC leaves were still hung as in S6.
+
+The eighth attempt (S8, branch ``trial-s8``) adds the same treatment for the leaves that the clock
+stage hangs off the tree, the DAC registers' and the port registers'. Each leaf moves to the middle
+of its registers, and each round takes the group's leaves that stand more than 0.06 ns from their
+target off the tree and hangs each through a tap on the node whose arrival, counted with 0.15 ns
+for the tap and for each repeater of the wire to it, comes nearest. A first form, which hung one
+leaf at a time through the macro scheduler, took three rounds of two estimates for each DAC leaf
+without meeting 0.06 ns, and was stopped. At S8's clock stage the DAC registers stood -0.076 to
++0.032 ns from the input registers' arrival after three rounds, each leaf fed through seven
+repeaters from a node about 2.8 mm west, and the lanes' ``core_clk`` registers -0.028 ns from the
+top's mean (+0.186 ns at the fast corner), the ``ring_clk`` registers 0.000 ns. Its global routing
+read -0.52 ns (TNS -7.06 ns) and hold +0.01 ns.
+
+S8's first repair round read -1.03 ns (TNS -11.99 ns) and hold -0.28 ns before repairing, the worst
+hold at the port ``dac_data[60]``, and put in 568 hold buffers. A probe of its repaired database
+with the flow's extraction found the lanes' ``core_clk`` registers 0.50 ns before the top's mean
+of 3.946 ns, and the eight DAC registers of one leaf 0.92 ns before it, where the clock stage had
+put both within 0.06 ns of their aim. Both hang below one wire of the tool's own trunk, from
+``clkbuf_1_1_4_core_clk`` to the wire buffer after it, 1,576 um long: 0.395 ns with 0.753 ns of
+slew on the estimate, and 0.073 ns with 0.156 ns after routing, the buffer after it 0.329 against
+0.173 ns. The clock stage's own wires were repeated, but the tool's tree still held 55 loads more
+than 400 um from their drivers. S8 was stopped in its second repair round.
+
+S9, the tool's long wires repeated
+----------------------------------
+
+The ninth attempt (S9, branch ``trial-s9``) repeats every wire of the tool's tree whose load stands
+more than 400 um from its driver, right after the tree is built and moved off the lane row and
+before any subtree or branch is aimed: 72 wires took 137 repeaters.
+At S9's clock stage the port registers stood within 0.15 ns of the mean of 4.236 ns after two port
+rounds, the lanes' ``core_clk`` registers -0.059 ns from it (+0.115 ns at the fast corner) and the
+``ring_clk`` registers +0.039 ns. The stage's hold repair put in 2,362 hold buffers (S8: 1,438; S6:
+1,076): with the long wires repeated, the estimate showed skew that the tool's tree had balanced
+away on its own wire setting. Global routing read -0.64 ns (TNS -8.25 ns) and hold +0.02 ns, and
+the first repair round -0.88 ns (TNS -15.24 ns) and hold -0.12 ns before repairing, with 588 hold
+buffers.
+
+S9's repaired database still put the DAC registers 0.56 to 0.68 ns and the lanes' ``core_clk``
+registers 0.31 ns before the top's mean of 3.998 ns on the flow's extraction, with
+``cfg_ratio_n[0]`` 0.42 ns after it. Along a DAC register's clock path, each 400 um repeater stage
+read about 0.165 ns on the estimate and 0.130 ns after routing, so the 17 stages to the DAC at the
+die's north-east corner read 0.6 ns slow: repeated or not, the platform's clock wire setting of
+2.49 ohm/um and 0.145 fF/um overstates every clock wire. The estimate was taken again on that
+database with the clock wire set to each of the clock routing layers:
+
+=============================== ========= ========= ========= ========= ========= ===========
+Before the top's mean, ns       routed    platform  Metal3    Metal4    Metal3    Metal5
+                                                                        and 4     and 4
+=============================== ========= ========= ========= ========= ========= ===========
+Lane 0's ``core_clk`` pin        1.614     1.408     1.483     1.515     1.451     1.514
+``dac_data[25]``                 0.677     0.123     0.231     0.417     0.265     0.450
+``dac_data[9]``                  0.555     0.097     0.206     0.401     0.248     0.434
+``cfg_ratio_n[0]``               -0.417    -0.371    -0.328    -0.333    -0.329    -0.392
+``pin_data[5]``                  0.253     0.304     0.274     0.235     0.262     0.199
+Lane 0's ``ring_clk`` pin        0.815     0.796     0.786     0.786     0.754     0.834
+=============================== ========= ========= ========= ========= ========= ===========
+
+S9 was stopped in its second repair round, its sign-off not run, since the DAC registers would
+fail the port skew limit of 0.5 ns.
+
+S10, clock wires on the clock layers
+------------------------------------
+
+The tenth attempt (S10, branch ``trial-s10``) sets the clock wire estimate of the top's clock stage
+to the Metal5 and Metal4 layer values, the nearest column above, before the tree is built, so that
+the tool's tree, the subtrees and every aim of the stage use it.
+S10's first clock stage repeated 73 of the tool's wires with 138 buffers. Its DAC leaves went from
++0.12 ns in their first round to -0.39 ns in their third, since the nodes that reach the die's
+north-east corner lie up to 0.4 ns apart, and the port rounds found the same 17 registers off each
+time; it was stopped. A leaf still off its target after three rounds now returns to its best aim.
+The second clock stage stopped in its second port round::
+
+    Error: cts.tcl, 19 invalid command name "NULL"
+
+on a leaf whose input net was gone; the rounds could hang one leaf's tap on another leaf of the
+same group, or on its tap, which the next round takes off the tree. The third clock stage takes no
+node on a leaf of the group or on a tap, and stops with the leaf's name if one loses its input.
+
+The third clock stage completed. After four rounds the DAC leaves stood about -0.2 ns from the
+input registers' arrival, and after two port rounds every port register stood within 0.15 ns of
+the mean of 3.845 ns. The lanes' ``core_clk`` registers stood +0.032 ns from the top's mean
+(+0.111 ns at the fast corner) after two feed rounds, and the ``ring_clk`` registers -0.006 ns
+(+0.012 ns). The stage's hold repair put in 1,478 hold buffers (S9: 2,362), and it ended at
++0.06 ns of setup on the estimate. Global routing read -0.50 ns (TNS -5.99 ns) and hold -0.11 ns.
+S10 was stopped in detailed routing, so whether routing now agrees with the calibrated estimate
+has not been measured, and its repair rounds, finish, sign-off and flat timing have not run.
+
+What S6 to S10 leave open:
+
+* The clock stage aims on an estimate that routing must confirm. S10's calibration rests on one
+  routed database (S9's), and the DAC's 17-stage chain still read 0.12 to 0.23 ns off on it.
+* The nodes that reach the DAC registers at the die's north-east corner lie up to 0.4 ns apart,
+  so the leaf rounds cannot bring them within 0.06 ns of their target by the choice of node
+  alone; a subtree of their own with a short chain of small delay steps would.
+* The port registers' aim (0.15 ns) and the DAC registers' reference (the input registers, which
+  stand in the column subtree) differ, so the port rounds move the DAC leaves again.

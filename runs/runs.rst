@@ -58,6 +58,13 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run S, S5   finish        +0.27    0.00     +0.15     0 gcells    0   4,867,825
 ``moira_duc`` run S, S6   global route  -0.53    -6.05    +0.02     0 gcells    n/a n/a
 ``moira_duc`` run S, S6   finish        +0.14    0.00     +0.14     0 gcells    0   4,868,632
+``moira_duc`` run S, S7   global route  -0.48    -5.40    -0.07     0 gcells    n/a n/a
+``moira_duc`` run S, S7   first repair  -0.65    -11.28   -0.08     0 gcells    n/a n/a
+``moira_duc`` run S, S8   global route  -0.52    -7.06    +0.01     0 gcells    n/a n/a
+``moira_duc`` run S, S8   first repair  -1.03    -11.99   -0.28     0 gcells    n/a n/a
+``moira_duc`` run S, S9   global route  -0.64    -8.25    +0.02     0 gcells    n/a n/a
+``moira_duc`` run S, S9   first repair  -0.88    -15.24   -0.12     0 gcells    n/a n/a
+``moira_duc`` run S, S10  global route  -0.50    -5.99    -0.11     0 gcells    n/a n/a
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
@@ -82,8 +89,10 @@ the timing that its second, third and fourth repair rounds read before repairing
 of the round before; its finish row is the flow's extraction, and its sign-off failed on one port
 register's skew. Run S (``moira_duc_run_s.rst``) fixes run R's faults at their causes in attempts
 S1 to S5; its repair rows, like run R's, give the timing that a round read before repairing, and
-S3's finish failed the scan shift, one DAC register having no clock; S5's sign-off failed on one
-port register's skew. Runs A to Q are in
+S3's finish failed the scan shift, one DAC register having no clock; S5's and S6's sign-off failed
+on one port register's skew; S7, S8 and S9 were stopped in their second repair round, when their
+routed databases put the DAC or the lanes' registers far from the top's mean, and S10 in its
+detailed routing. Runs A to Q are in
 ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.

@@ -101,28 +101,40 @@ CI (`make ci`, passed on commit `52a3a1e` from a fresh clone with an empty home 
 Open (`signoff/pending` lists the project's checks that fail, and has no row today):
 
 - Closure at the cause. Run Q's ECO stage names cells and nets of its own repaired database. Runs
-  R and S move each fix to the stage that causes it, on trial branches, so that the ECO stage finds
-  everything by query and changes nothing on a second run (`runs/moira_duc_run_r.rst`,
+  R and S move each fix to the stage that causes it, on trial branches, so that the ECO stage
+  finds everything by query and changes nothing on a second run (`runs/moira_duc_run_r.rst`,
   `runs/moira_duc_run_s.rst`). Run R's fifth trial failed sign-off on one port register's skew
   (0.507 ns against 0.5). Run S found the register tree's root in the channel between lanes 0 and
-  1, the column subtree 0.9 ns late, and 413 nets drawn straight across the back-to-back bank rows,
-  and fixed them in the clock stage; its third attempt read -0.42 ns at global routing (run Q:
-  -1.31 ns), within the aim of 5% of the period, and reached the finish at +0.16 ns of setup and
-  +0.14 ns of hold on the flow's extraction, with the bus plan, lane clock and ECO second-run checks
-  passing. Its sign-off failed: the clock stage had closed a loop that left one DAC register without
-  a clock, and two port registers stood up to 0.63 ns before the mean arrival. The fifth attempt
-  (branch `trial-s5`) fixed both, reached the finish at +0.27 ns and +0.15 ns, passed the scan
-  shift, the bus plan, the lane clock and ECO second-run checks (`make ci` passed on it from a
-  fresh clone), and 28 of the 29 sign-off steps, drc and lvs among them: `iq_ready`'s register
-  arrived 0.587 ns after the mean, over the 0.5 ns port skew limit, because the port registers were aimed at the
-  subtrees' arrival and not at the mean. Its flat timing also failed: -0.080 ns of setup on the
-  reset path into a DAC register, and the lanes' `scan_in` budgets, broken by up to 0.31 ns of
-  setup and 0.003 ns of hold, with the lanes' registers 0.2 ns before the top's. The sixth attempt
-  (branch `trial-s6`) aims the port registers at the mean: it reached the finish at +0.14 ns and
-  +0.14 ns with every port register within 0.14 ns of the mean on the flow's extraction, but its
-  lanes' registers still arrive 0.25 ns before the top's, and its sign-off and flat timing had not
-  been run when this was written. Run Q's flow stays on this branch until a run of the new flow gives SIGNOFF PASS with every project check, and one
-  uninterrupted `make signoff` from a clean checkout of it is still to run.
+  1, the column subtree 0.9 ns late, and 413 nets drawn straight across the back-to-back bank
+  rows, and fixed them in the clock stage; its third attempt read -0.42 ns at global routing (run
+  Q: -1.31 ns), within the aim of 5% of the period, and reached the finish at +0.16 ns of setup
+  and +0.14 ns of hold on the flow's extraction, with the bus plan, lane clock and ECO second-run
+  checks passing. Its sign-off failed: the clock stage had closed a loop that left one DAC
+  register without a clock, and two port registers stood up to 0.63 ns before the mean arrival.
+  The fifth attempt (branch `trial-s5`) fixed both, reached the finish at +0.27 ns and +0.15 ns,
+  passed the scan shift, the bus plan, the lane clock and ECO second-run checks (`make ci` passed
+  on it from a fresh clone), and 28 of the 29 sign-off steps, drc and lvs among them: `iq_ready`'s
+  register arrived 0.587 ns after the mean, over the 0.5 ns port skew limit, because the port
+  registers were aimed at the subtrees' arrival and not at the mean. Its flat timing also failed:
+  -0.080 ns of setup on the reset path into a DAC register, and the lanes' `scan_in` budgets,
+  broken by up to 0.31 ns of setup and 0.003 ns of hold, with the lanes' registers 0.2 ns before
+  the top's. The sixth attempt (branch `trial-s6`) aims the port registers at the mean and reached
+  the finish at +0.14 ns and +0.14 ns, but its sign-off failed the port skew on one DAC register
+  (0.514 ns), and its lanes' registers arrived 0.2 ns before the top's. Attempts S7 to S10 trace
+  both to the placement estimate on which the clock stage aims: the platform's clock wire setting
+  reads a millimetre clock wire several times slower than routing, so every branch hung far from
+  its node arrived early after routing. S7 and S8 repeat the wires that the stage adds every 400
+  um and aim in measured rounds, S9 repeats the tool's own long wires too, and S10 (branch `trial-s10`) estimates clock
+  wires with the Metal5 and Metal4 layer values, which came nearest to routing on S9's routed
+  database. S7 to S9 were stopped in their second repair round, when probes of their routed
+  databases put the DAC or the lanes' registers up to 0.9 ns before the top's mean. S10's clock
+  stage put every port register within 0.15 ns of the mean and the lanes' registers within 0.04 ns
+  of it at the slow corner on the new estimate, and its global routing read -0.50 ns; it was
+  stopped in detailed routing, so whether routing agrees is not yet measured. The DAC registers'
+  nodes lie up to 0.4 ns apart at the die's corner, which the choice of node alone cannot aim
+  within 0.06 ns (`runs/moira_duc_run_s.rst`). Run Q's flow stays on this branch until a run of
+  the new flow gives SIGNOFF PASS with every project check, and one uninterrupted `make signoff`
+  from a clean checkout of it is still to run.
 
 - Release 1.0 has not been made: it waits for the new flow's sign-off and its uninterrupted
   `make signoff` from a clean checkout.
