@@ -45,8 +45,8 @@ Second review
 ==== ===================================================== ======== ================================================ ==========================
 Item Failing case                                          Severity Fix                                              Covered by
 ==== ===================================================== ======== ================================================ ==========================
-S1   At R = 64 a bank is read for about 80 cycles in a     high     ``iq_ready`` also falls while the holding         ``burst64``
-     row, and a host at full rate overwrites a word still           register that the next word needs is occupied,
+S1   At R = 64 a bank is read for 128 cycles in a row,     high     ``iq_ready`` also falls while the holding         ``burst64``
+     and a host at full rate overwrites a word still                register that the next word needs is occupied,
      waiting in its holding register.                               allowing for the registered ready.
 S2   An asynchronous core reset 0.5 ns after an SRAM edge  medium   Every register that drives an SRAM input has a    ``resets``; structure of
      changes SRAM inputs inside the macro's hold window.            synchronous reset from the synchronized core      the bank control registers

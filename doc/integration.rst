@@ -185,14 +185,18 @@ Reset          Minimum length               Effect when asserted alone
 ``core_rst_n`` 4 core cycles (34.7 ns)      Stops playback, clears the data path, the NCO, the
                                             committed registers, STATUS.UNDERFLOW and the core side of
                                             every handshake, and flushes the ingress, with
-                                            ``iq_ready`` at 0. Staging registers, transfer registers
-                                            and the NCO tables keep their contents, and a request that
-                                            is still high at the release is served again with the same
-                                            data.
+                                            ``iq_ready`` at 0. Staging registers, transfer registers,
+                                            the segment memory and the NCO tables keep their contents,
+                                            and a request that is still high at the release is served
+                                            again with the same data.
 ``ring_rst_n`` 8 ring cycles (400 ns)       Clears the ring pipeline, the staging registers and the
                                             ring side of every handshake, and loses a frame in
                                             flight. Playback, the committed registers and the NCO
-                                            tables are not affected.
+                                            tables are not affected. It also clears
+                                            STATUS.CORE_READY of every node and the top's PLAYING
+                                            and UNDERFLOW copies until they are renewed, so a STATUS
+                                            read in the first frame after the reset can return 0 in
+                                            them.
 ============== ============================ ==========================================================
 
 The ring reset's length covers the core side of a handshake, which drops its acknowledge within 3

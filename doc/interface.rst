@@ -175,11 +175,12 @@ Trigger while a commit is in progress        The apply loads the values committe
                                              old values.
 Trigger during start-up after core reset     Ignored before the third core edge after
                                              ``core_rst_n`` rises, taken from then on.
-Start trigger while playing                  Restarts in loop mode, ignored in stream mode. The
-                                             apply part always acts.
+Start trigger while playing                  Restarts when loop mode is both active and
+                                             committed, otherwise ignored. The apply part always
+                                             acts.
 NCO table write while playing                Held until ``lane_ctl.active`` is 0, then written.
                                              TBL_BUSY stays 1 meanwhile.
-TBL_DATA write while TBL_BUSY                Refused: ERR set, TBL_ADDR unchanged.
+TBL_DATA write while TBL_BUSY                Refused: ERR set, TBL_DATA and TBL_ADDR unchanged.
 Bank read and write in one cycle             The read is taken, and the write waits in the
                                              holding register.
 Full ring and ``iq_ready``                   ``iq_ready`` falls before a word could overwrite the

@@ -113,19 +113,22 @@ the holding register of its bank at the edge that ends cycle t+1. Words are numb
 in which they are accepted. In loop mode word i goes to segment word SEG_START+i. In stream mode
 word i goes to ring word i mod 4096.
 
-``iq_ready`` comes from a register. At every edge it is loaded with 1 only if all of the following
-hold, where n is the number of the word that would be accepted in the next cycle, counting the word
-in the pin register and a word accepted in the current cycle:
+``iq_ready`` comes from a register. At every edge it is loaded with 1 exactly when all of the
+following hold, where n is the number of the word that would be accepted in the next cycle, counting
+the word in the pin register and a word accepted in the current cycle:
 
 * the core domain is out of reset and the ingress is not being flushed at this edge,
 * the holding register of bank n mod 8 is free after this edge,
 * in loop mode, playback is stopped and n is below SEG_LEN,
 * in stream mode, n minus the read word (below), taken modulo 8,192, is at most 4,095.
 
+The rule and the segment word of an accepted word use MODE and SEG_START as the active copy holds
+them after the edge, so while playback is stopped they are the values committed before that edge.
+
 The holding register condition keeps a word from being overwritten while its bank is read for many
-cycles in a row, which happens at high ratios (a bank is read for about 80 cycles in a row at
-R = 64). The ring condition keeps the host from overwriting a word that the reader still needs. At
-R = 2 neither condition stalls an input of one word per cycle once the ring is primed.
+cycles in a row, which happens at high ratios (a bank is read for 128 cycles in a row at R = 64).
+The ring condition keeps the host from overwriting a word that the reader still needs. At R = 2
+neither condition stalls an input of one word per cycle once the ring is primed.
 
 Availability
 ^^^^^^^^^^^^
@@ -199,8 +202,9 @@ trigger. A trigger sampled high at edge t0 acts at edge t0+1 as follows:
 
 * Start, if CTRL.TRIG_START and CTRL.ENABLE are set. When stopped, playback starts: the active
   configuration is loaded, the position is set to its start value and UNDERFLOW is cleared. When
-  playing in loop mode with loop mode committed, playback restarts in the same way. When playing in
-  stream mode the start is ignored, so the stream is never disturbed.
+  playing in loop mode with loop mode committed, playback restarts in the same way. The window of
+  the cycle before the restart edge is still issued. Any other start while playing is ignored, so a
+  stream is never disturbed.
 * Apply, if CTRL.TRIG_APPLY is set. The apply travels on ``lane_ctl`` and loads the NCO of every
   lane at edge t0+3.
 
@@ -313,9 +317,9 @@ document.
 Ring writes go to staging registers in the ring domain. A commit frame, a write to the top's COMMIT
 register, passes every node. The top accepts it only if no commit is in progress and its core domain
 is ready, and marks it with GO. As the accepted frame passes each node, the node copies its staging
-registers into its transfer registers. When the frame comes back into the top's return register,
-the top raises the commit request. Because frames keep their order on the ring, every write sent
-before the commit has reached its node by then, even in lane 3.
+registers into its transfer registers. The top raises the commit request at the ring edge at which
+B6 of the accepted frame enters its return register. Because frames keep their order on the ring,
+every write sent before the commit has reached its node by then, even in lane 3.
 
 The core domain of the top synchronizes the request with two flip-flops. At the edge after the
 second stage shows it (edge x), the top copies its transfer registers to its committed registers,
@@ -336,7 +340,8 @@ An NCO table write is started by a write to TBL_DATA. The lane copies TBL_ADDR a
 table transfer register, raises the request and increments TBL_ADDR. The core domain writes the
 table at the edge after its synchronizer shows the request, but only while ``lane_ctl.active`` is 0.
 Otherwise it holds the write until playback has stopped and the last valid sample has left the DAC
-register. STATUS.TBL_BUSY is 1 until the acknowledge is seen low again.
+register. After a start the lanes hold table writes from the third edge after the start edge.
+STATUS.TBL_BUSY is 1 until the acknowledge is seen low again.
 
 STATUS.CORE_READY of each node is a two-flip-flop synchronizer in the ring domain of a core
 flip-flop that is cleared by the node's core reset and set at every core edge after it. It
@@ -362,12 +367,15 @@ Reset alone    Effect
 ============== ==========================================================================
 ``core_rst_n`` Stops playback, clears the data path, the NCO, the committed registers,
                STATUS.UNDERFLOW and the core side of every handshake, and flushes the
-               ingress. ``iq_ready`` is 0. Staging registers, transfer registers and the
-               NCO tables keep their contents. A request that is still high when the core
-               leaves reset is served again with the same transfer data.
+               ingress. ``iq_ready`` is 0. Staging registers, transfer registers, the
+               segment memory and the NCO tables keep their contents. A request that is
+               still high when the core leaves reset is served again with the same
+               transfer data.
 ``ring_rst_n`` Clears the ring pipeline, the staging registers and the ring side of every
                handshake. A frame in flight is lost. Playback, committed registers and
-               the NCO tables are not affected.
+               the NCO tables are not affected. It also clears STATUS.CORE_READY of every
+               node and the top's PLAYING and UNDERFLOW copies until they are renewed, so
+               a STATUS read in the first frame after the reset can return 0 in them.
 ============== ==========================================================================
 
 Minimum lengths: ``core_rst_n`` must be low for at least 4 core cycles, and ``ring_rst_n`` for at
