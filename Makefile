@@ -117,21 +117,40 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final
 endef
 
 $(eval $(call block_flow,duc_lane,lane,$$(LANE_RTL),,RM_IHPSG13_1P_256x32_c2_bm_bist,,5_repair_4))
-$(eval $(call block_flow,moira_duc,top,$$(TOP_RTL),$$(LANE_VIEWS),RM_IHPSG13_1P_512x64_c2_bm_bist,duc_lane,5_repair_4))
+$(eval $(call block_flow,moira_duc,top,$$(TOP_RTL) flow/moira_duc/base/top_ring_node.sv,$$(LANE_VIEWS),RM_IHPSG13_1P_512x64_c2_bm_bist,duc_lane,5_repair_4))
 
 # The ECO stage of each block on the routed database, after its fourth repair round, for the misses
-# that the rounds leave (see flow/<block>/eco_final.tcl). It writes the database that the finishing
-# stage reads. 1 block, 2 views of hardened blocks.
+# that the rounds leave (see flow/<block>/eco_final.tcl). 1 block, 2 views of hardened blocks,
+# 3 the database that it writes.
 define eco_stage
 $(BUILD)/$(1)/stamps/5_eco: FORCE | $(BUILD)/$(1)/5_repair_4.odb $(2)
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_repair_4.odb $(COMMON) $(2) \
 	    flow/$(1)/eco_final.tcl flow/common/eco_route.tcl flow/common/routing.tcl flow/scripts/antenna.tcl flow/constraints/$(1).func.sdc \
 	    flow/$(1)/setup.tcl $(wildcard flow/$(1)/layers.tcl)
-$(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/stamps/5_eco
-	ECO_FROM=5_repair_4 ECO_TO=5_repair BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_eco $(OPENROAD) flow/$(1)/eco_final.tcl
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/5_eco
+	ECO_FROM=5_repair_4 ECO_TO=$(3) BLOCK=$(1) $(RUN) $(BUILD)/$(1) 5_eco $(OPENROAD) flow/$(1)/eco_final.tcl
 endef
-$(eval $(call eco_stage,duc_lane,))
-$(eval $(call eco_stage,moira_duc,$$(LANE_VIEWS)))
+$(eval $(call eco_stage,duc_lane,,5_repair))
+$(eval $(call eco_stage,moira_duc,$$(LANE_VIEWS),5_eco))
+
+# The top's status ECO on the database of its ECO stage, which gives the layout's netlist the RTL's
+# status loop (see flow/moira_duc/eco_status.tcl). It writes the database that the finishing stage
+# reads.
+$(BUILD)/moira_duc/stamps/5_status: FORCE | $(BUILD)/moira_duc/5_eco.odb $(LANE_VIEWS)
+	@$(STAMP) $@ $(BUILD)/moira_duc/5_eco.odb $(COMMON) $(LANE_VIEWS) \
+	    flow/moira_duc/eco_status.tcl flow/common/eco_route.tcl flow/common/routing.tcl flow/scripts/antenna.tcl \
+	    flow/constraints/moira_duc.func.sdc flow/moira_duc/setup.tcl flow/moira_duc/layers.tcl
+$(BUILD)/moira_duc/5_repair.odb: $(BUILD)/moira_duc/stamps/5_status
+	ECO_FROM=5_eco ECO_TO=5_repair BLOCK=moira_duc $(RUN) $(BUILD)/moira_duc 5_status $(OPENROAD) flow/moira_duc/eco_status.tcl
+
+# The RTL as it stands, synthesized for the sign-off's equivalence, gate and early checks. The top's
+# layout is synthesized with the ring node in flow/moira_duc/base instead (flow/moira_duc/setup.tcl).
+.PHONY: synth-current
+synth-current: $(BUILD)/current/moira_duc/1_synth.v
+$(BUILD)/current/moira_duc/stamps/1_synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL) flow/common/config.tcl flow/common/synth.tcl flow/scripts/abc.script flow/moira_duc/setup.tcl
+$(BUILD)/current/moira_duc/1_synth.v: $(BUILD)/current/moira_duc/stamps/1_synth
+	SYNTH_RTL=current BLOCK=moira_duc $(RUN) $(BUILD)/current/moira_duc 1_synth $(YOSYS) -c flow/common/synth.tcl
 
 # Abstract and timing views of the lane, one session for each corner
 views-lane: $(LANE_VIEWS)
@@ -163,7 +182,7 @@ ci:
 	tests/ci.sh
 
 # Every level to GDS, then the sign-off command and the project's own checks
-signoff: lane top views
+signoff: lane top views synth-current
 	tests/signoff.sh
 
 # Hand-off views of both levels for chip integration, copied from the final files

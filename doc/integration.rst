@@ -184,11 +184,13 @@ Reset          Minimum length               Effect when asserted alone
 ============== ============================ ==========================================================
 ``core_rst_n`` 4 core cycles (34.7 ns)      Stops playback, clears the data path, the NCO, the
                                             committed registers, STATUS.UNDERFLOW and the core side of
-                                            every handshake, and flushes the ingress, with
-                                            ``iq_ready`` at 0. Staging registers, transfer registers,
-                                            the segment memory and the NCO tables keep their contents,
-                                            and a request that is still high at the release is served
-                                            again with the same data.
+                                            the commit and table handshakes, and flushes the ingress,
+                                            with ``iq_ready`` at 0. Staging registers, transfer
+                                            registers, the segment memory and the NCO tables keep
+                                            their contents, and a request that is still high at the
+                                            release is served again with the same data. The status
+                                            loop keeps running, and STATUS.PLAYING and
+                                            STATUS.UNDERFLOW read 0 while CORE_READY is 0.
 ``ring_rst_n`` 8 ring cycles (400 ns)       Clears the ring pipeline, the staging registers and the
                                             ring side of every handshake, and loses a frame in
                                             flight. Playback, the committed registers and the NCO

@@ -137,6 +137,8 @@ and their staging values with the ring domain, to the same reset values.
 
 STATUS.BUSY and STATUS.CORE_READY are ring-domain values. STATUS.PLAYING and STATUS.UNDERFLOW are
 copies of core-domain values, renewed by a request and acknowledge loop every 6 ring cycles (300 ns).
+They read 0 while CORE_READY is 0, and a copy taken before a core reset is not read once CORE_READY
+has shown that reset.
 
 Lane registers (nodes 1 to 4, and 7 for writes)
 -----------------------------------------------

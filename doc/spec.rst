@@ -336,6 +336,17 @@ transfer register that the sending domain's reset does not clear, from before th
 until the acknowledge falls. A reset of one domain therefore leaves a transfer either done once with
 its own data or not done.
 
+The status read runs without pause. The top raises its request whenever the request and the
+synchronized acknowledge are both low. At the edge at which the synchronized acknowledge shows 1 it
+drops the request and copies the transfer register into its copy of PLAYING and UNDERFLOW. The core
+side of this loop alone has no reset: it loads the transfer register at the edge after its
+synchronizer shows the request and follows the request with its acknowledge, so a core reset neither
+withdraws an acknowledge that the ring may still act on nor changes the transfer register while the
+ring can copy it. While CORE_READY is 0 the top clears its copy and takes none, and STATUS.PLAYING
+and STATUS.UNDERFLOW read 0. A copy from before a core reset is therefore never read once
+CORE_READY has shown that reset. A core reset too short for CORE_READY to show is reflected in the
+copy within two renewals.
+
 An NCO table write is started by a write to TBL_DATA. The lane copies TBL_ADDR and the data into its
 table transfer register, raises the request and increments TBL_ADDR. The core domain writes the
 table at the edge after its synchronizer shows the request, but only while ``lane_ctl.active`` is 0.
@@ -366,11 +377,12 @@ SRAM input inside the macro's hold window.
 Reset alone    Effect
 ============== ==========================================================================
 ``core_rst_n`` Stops playback, clears the data path, the NCO, the committed registers,
-               STATUS.UNDERFLOW and the core side of every handshake, and flushes the
-               ingress. ``iq_ready`` is 0. Staging registers, transfer registers, the
-               segment memory and the NCO tables keep their contents. A request that is
-               still high when the core leaves reset is served again with the same
-               transfer data.
+               STATUS.UNDERFLOW and the core side of the commit and table handshakes, and
+               flushes the ingress. ``iq_ready`` is 0. Staging registers, transfer
+               registers, the segment memory and the NCO tables keep their contents. A
+               request that is still high when the core leaves reset is served again with
+               the same transfer data. The status loop keeps running, and STATUS.PLAYING
+               and STATUS.UNDERFLOW read 0 while CORE_READY is 0.
 ``ring_rst_n`` Clears the ring pipeline, the staging registers and the ring side of every
                handshake. A frame in flight is lost. Playback, committed registers and
                the NCO tables are not affected. It also clears STATUS.CORE_READY of every

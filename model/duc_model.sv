@@ -316,9 +316,6 @@ module duc_model
       commit_sync1 <= 1'b0;
       commit_sync2 <= 1'b0;
       commit_ack <= 1'b0;
-      status_sync1 <= 1'b0;
-      status_sync2 <= 1'b0;
-      status_ack <= 1'b0;
       lane_ctl <= 3'b000;
       pin_valid <= 1'b0;
       pin_data <= '0;
@@ -381,14 +378,6 @@ module duc_model
         commit_ack <= 1'b0;
       end
       commit_seen <= commit_now;
-
-      // serve the status loop
-      status_sync1 <= status_req;
-      status_sync2 <= status_sync1;
-      if (status_sync2 && !status_ack)
-        status_ack <= 1'b1;
-      else if (!status_sync2 && status_ack)
-        status_ack <= 1'b0;
 
       // start and stop playback
       if (stop_now)
@@ -526,10 +515,18 @@ module duc_model
     end
   end
 
-  // status transfer data keeps its value through a core reset
-  always_ff @(posedge core_clk)
-    if (core_rst_top && status_sync2 && !status_ack)
+  // Serve the status loop without a reset, so that a core reset neither withdraws an acknowledge
+  // that the ring may still act on nor reloads the transfer data while the ring copies it.
+  always_ff @(posedge core_clk) begin
+    status_sync1 <= status_req;
+    status_sync2 <= status_sync1;
+    if (status_sync2 && !status_ack)
+      status_ack <= 1'b1;
+    else if (!status_sync2 && status_ack)
+      status_ack <= 1'b0;
+    if (status_sync2 && !status_ack)
       status_data <= {underflow, playing};
+  end
 
   // ------------------------------------------------------------------
   // Segment banks
@@ -762,7 +759,7 @@ module duc_model
       read_address[n] = (in_frame[n] && node[n].index == 3'd1) ? in_data[n] : node[n].addr;
     case (read_address[0])
       TOP_CTRL: read_value[0] = 32'(staging.ctrl);
-      TOP_STATUS: read_value[0] = {28'd0, status_copy[1], status_copy[0], ready_sync2, commit_busy};
+      TOP_STATUS: read_value[0] = {28'd0, status_copy & {2{ready_sync2}}, ready_sync2, commit_busy};
       TOP_RATIO_N: read_value[0] = 32'(staging.ratio_n);
       TOP_RATIO_D: read_value[0] = 32'(staging.ratio_d);
       TOP_RECIP: read_value[0] = 32'(staging.recip);
@@ -890,12 +887,17 @@ module duc_model
       // status loop, ring side
       status_ack_sync1 <= status_ack;
       status_ack_sync2 <= status_ack_sync1;
-      if (status_req && status_ack_sync2) begin
-        status_copy <= status_data;
+      if (status_req && status_ack_sync2)
         status_req <= 1'b0;
-      end else if (!status_req && !status_ack_sync2) begin
+      else if (!status_req && !status_ack_sync2)
         status_req <= 1'b1;
-      end
+
+      // Clear the status copy and take none while CORE_READY is 0, so that a copy from before a core
+      // reset is never read once CORE_READY has shown the reset.
+      if (!ready_sync2)
+        status_copy <= 2'b00;
+      else if (status_req && status_ack_sync2)
+        status_copy <= status_data;
     end
   end
 

@@ -3,9 +3,14 @@ design = "designs/moira_duc.json"
 patience = 8
 
 [files]
-synth = "build/moira_duc/1_synth.v"
+synth = "build/current/moira_duc/1_synth.v"
 odb = "build/moira_duc/6_final.odb"
 gds = "build/moira_duc/6_final.gds"
+
+# The status ECO edits the routed database of the flow's own ECO stage
+[frozen]
+start = "build/moira_duc/5_eco.odb"
+keep = ["ports", "pins", "outline", "clock_tree"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -73,7 +78,7 @@ reason = "commit transfer register, held from the accepted commit until the ackn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.status_transfer"]
-reason = "status transfer register, loaded before the acknowledge rises and held until the request falls; the ring copies it only when the acknowledge synchronizer shows the acknowledge"
+reason = "status transfer register, loaded at the edge at which the acknowledge rises and held until the core sees the request low; the core side of the status loop has no reset, so a core reset never withdraws an acknowledge that the ring may still act on, and the ring copies the register only when the acknowledge synchronizer shows the acknowledge"
 
 [power]
 workload = "test=workload"

@@ -385,6 +385,26 @@ module moira_duc_tb;
     end
   end
 
+  // Note the ring edge at which each top STATUS read takes its snapshot, which is the edge that
+  // samples B1, in the order in which the frames return.
+  bit          record_status = 1'b0;
+  realtime     status_read_times [$];
+  logic [7:0]  input_header = '0;
+  int          input_position = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_in_frame) begin
+      if (input_position == 0)
+        input_header = ring_in_data;
+      else if (input_position == 1 && record_status && input_header == header(1'b0, NODE_TOP) &&
+               ring_in_data == TOP_STATUS)
+        status_read_times.push_back($realtime);
+      input_position++;
+    end else begin
+      input_position = 0;
+    end
+  end
+
   function automatic logic [7:0] idle_byte();
     return ring_idle_random ? 8'(random_next()) : 8'h00;
   endfunction
@@ -1288,6 +1308,95 @@ module moira_duc_tb;
     check(first == t0 + 24, "output 24 cycles after the trigger edge");
   endtask
 
+  // status copy renewal, 6 ring cycles
+  localparam realtime STATUS_RENEWAL = 300.0;
+
+  // Read STATUS back to back through a core reset of a number of core cycles, with a stream that has
+  // underflowed before the reset
+  task automatic status_through_core_reset(input int cycles);
+    logic [55:0] frame;
+    int length;
+    bit ok;
+    logic [31:0] value;
+    longint t0;
+    realtime asserted;
+    realtime released;
+    realtime taken;
+    bit done = 1'b0;
+    int reads = 0;
+    int early = 0;
+    int unready = 0;
+    int ready_after = 0;
+
+    // run a stream of 50 words dry
+    host_on = 1'b0;
+    reg_write(NODE_TOP, TOP_CTRL, MODE_STREAM | TRIG_START | TRIG_APPLY | ENABLE | FLUSH);
+    commit();
+    host_limit = host_word + 50;
+    host_on = 1'b1;
+    wait_words(host_limit);
+    pulse_trigger(t0);
+    core_wait(400);
+    reg_expect(NODE_TOP, TOP_STATUS, 32'h0000_000E);
+
+    // queue reads and reset the core under them
+    ring_flush_returns();
+    status_read_times.delete();
+    record_status = 1'b1;
+    fork
+      while (!done) begin
+        ring_send(header(1'b0, NODE_TOP), TOP_STATUS, 32'h0, 0, 1);
+        reads++;
+      end
+      begin
+        ring_wait(30);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        asserted = $realtime;
+        core_wait(cycles);
+        core_rst_n = 1'b1;
+        released = $realtime;
+        ring_wait(80);
+        done = 1'b1;
+      end
+    join
+    record_status = 1'b0;
+    check(status_read_times.size() == reads, $sformatf("%0d STATUS reads sent, %0d seen at the top", reads,
+                                                       status_read_times.size()));
+
+    // check every read against the reset
+    for (int i = 0; i < reads; i++) begin
+      ring_receive(frame, length, ok);
+      value = frame[47:16];
+      taken = i < status_read_times.size() ? status_read_times[i] : 0.0;
+      check(ok && frame[55:48] == ST_ACK, $sformatf("STATUS read %0d returns with ACK", i));
+      if (taken < asserted) begin
+        early++;
+        check(value == 32'h0000_000E,
+              $sformatf("STATUS %h at %.1f ns before the core reset, expected 0000000e", value, taken));
+      end
+      if (!value[1]) begin
+        unready++;
+        check(value[3:2] == 2'b00,
+              $sformatf("STATUS %h at %.1f ns: PLAYING and UNDERFLOW read 0 while CORE_READY is 0", value, taken));
+      end
+      if (taken > released && value[1]) begin
+        ready_after++;
+        check(value[3:2] == 2'b00,
+              $sformatf("STATUS %h at %.1f ns after the release shows no copy from before the reset", value, taken));
+      end
+      if (taken > asserted + STATUS_RENEWAL)
+        check(value[3:2] == 2'b00, $sformatf("STATUS %h at %.1f ns, %.1f ns after the core reset asserts: %s", value,
+                                             taken, taken - asserted, "PLAYING and UNDERFLOW read 0"));
+    end
+    check(early > 0 && unready > 0 && ready_after > 0,
+          $sformatf("STATUS reads span the reset (%0d before, %0d with CORE_READY 0, %0d ready after)", early,
+                    unready, ready_after));
+    $display("BENCH %0d STATUS reads through a core reset of %0d cycles, %.1f ns to %.1f ns", reads, cycles, asserted,
+             released);
+    host_limit = -1;
+  endtask
+
   task automatic test_reset_traffic();
     logic [31:0] value;
     int gaps;
@@ -1411,6 +1520,10 @@ module moira_duc_tb;
     ring_wait(4);
     ring_flush_returns();
     expect_playing(1'b0, 1'b0);
+
+    // STATUS through a core reset and through one of about 170 ring cycles
+    status_through_core_reset(100);
+    status_through_core_reset(980);
     finish_run(20, 900);
   endtask
 

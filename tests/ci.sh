@@ -25,12 +25,14 @@ step function_lane signoff run signoff/duc_lane.toml --only lock,design,bench -j
 
 # own simulations of the RTL
 step latency tests/latency/run_latency.sh
+step status tests/status/run.sh
+step status_bad_input tests/status/bad_input.sh
 
 # flow through global placement of the partition, then its constraints and taps
 step place_lane make place-lane
 step early_lane signoff run signoff/duc_lane.toml --early build/duc_lane/3_place.odb --out build/signoff/ci_lane_early
-step synth_top make synth-top
-step early_top signoff run signoff/moira_duc.toml --early build/moira_duc/1_synth.v --out build/signoff/ci_top_early
+step synth_top make synth-top synth-current
+step early_top signoff run signoff/moira_duc.toml --early build/current/moira_duc/1_synth.v --out build/signoff/ci_top_early
 
 # floorplan and scan targets, with the check's own failure case
 step floorplan env CHECK_BLOCK=duc_lane CHECK_FLOORPLAN=build/duc_lane/2_floorplan.odb \
@@ -38,7 +40,7 @@ step floorplan env CHECK_BLOCK=duc_lane CHECK_FLOORPLAN=build/duc_lane/2_floorpl
 step floorplan_bad_input tests/floorplan/bad_input.sh
 
 # four-state reset check and scan shift on the synthesized and placed netlists
-step xcheck tests/xcheck/run.sh
+step xcheck env XCHECK_TOP=build/current/moira_duc/1_synth.v tests/xcheck/run.sh
 step xcheck_bad_input tests/xcheck/bad_input.sh
 step scan_lane env SCAN_NETLIST=build/duc_lane/3_place.v tests/scan/run.sh
 

@@ -29,6 +29,10 @@ step scan_top env SCAN_LEVEL=moira_duc tests/scan/run.sh
 # unknown control outputs after reset, on the final netlists
 step xcheck env XCHECK_TOP=build/moira_duc/6_final.v XCHECK_LANE=build/duc_lane/6_final.v tests/xcheck/run.sh
 
+# the status loop of the top's ring node through core resets, and the bench's own failure case
+step status tests/status/run.sh
+step status_bad_input tests/status/bad_input.sh
+
 # latencies on every lane, on the RTL and on the final netlists
 step latency tests/latency/run_latency.sh
 step latency_netlist env LATENCY_TOP=build/moira_duc/6_final.v LATENCY_LANE=build/duc_lane/6_final.v \

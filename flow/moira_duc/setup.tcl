@@ -4,6 +4,19 @@ set design moira_duc
 set rtl_root [expr {[info exists ::env(RTL_ROOT)] ? $::env(RTL_ROOT) : "rtl"}]
 set rtl_files [lsort [concat [glob -nocomplain $rtl_root/common/*.sv] [glob -nocomplain $rtl_root/top/*.sv] \
     [glob -nocomplain $rtl_root/lane/*.sv]]]
+
+# The layout is synthesized with the ring node in flow/moira_duc/base, in the same place of the file
+# list, and the status ECO stage (flow/moira_duc/eco_status.tcl) gives it the RTL's status loop.
+# SYNTH_RTL=current synthesizes the RTL as it stands, into build/current, for the sign-off's checks.
+if {[info exists ::env(SYNTH_RTL)] && $::env(SYNTH_RTL) eq "current"} {
+    set build_root build/current
+} else {
+    set index [lsearch -exact $rtl_files $rtl_root/top/top_ring_node.sv]
+    if {$index < 0} {
+        error "setup: no $rtl_root/top/top_ring_node.sv among the RTL files"
+    }
+    set rtl_files [lreplace $rtl_files $index $index flow/moira_duc/base/top_ring_node.sv]
+}
 set blackboxes {duc_lane}
 
 # The lane's own SRAM is named while its RTL is read for the ports

@@ -89,6 +89,7 @@ module top_ring_node (
     logic        status_ack_ring;
     logic [1:0]  status_transfer;
     logic [1:0]  status_shadow;
+    logic [1:0]  status_value;
 
     // frame position and header
     ring_frame u_frame (
@@ -119,7 +120,7 @@ module top_ring_node (
     always_comb begin
         case (ring_in_data[2:0])
             3'd0: read_value = {27'd0, ctrl_staging};
-            3'd2: read_value = {28'd0, status_shadow, core_ready, busy};
+            3'd2: read_value = {28'd0, status_value, core_ready, busy};
             3'd3: read_value = {16'd0, ratio_n_staging};
             3'd4: read_value = {16'd0, ratio_d_staging};
             3'd5: read_value = {16'd0, recip_staging};
@@ -404,18 +405,29 @@ module top_ring_node (
     assign cfg_seg_start = {config_committed[61:53], 3'd0};
     assign cfg_seg_len = {config_committed[71:62], 3'd0};
 
-    // status loop, ring side
+    // Status loop, ring side. While CORE_READY is 0 the copy is cleared and reads 0, so that a copy
+    // taken before a core reset is never read once CORE_READY has shown the reset.
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             status_req <= 1'b0;
-            status_shadow <= '0;
         end else if (!status_req && !status_ack_ring) begin
             status_req <= 1'b1;
         end else if (status_req && status_ack_ring) begin
             status_req <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            status_shadow <= '0;
+        end else if (!core_ready) begin
+            status_shadow <= '0;
+        end else if (status_req && status_ack_ring) begin
             status_shadow <= status_transfer;
         end
     end
+
+    assign status_value = status_shadow & {2{core_ready}};
 
     duc_sync u_status_ack_sync (
         .clk  (ring_clk),
@@ -424,20 +436,18 @@ module top_ring_node (
         .q    (status_ack_ring)
     );
 
-    // status loop, core side
+    // Status loop, core side. It has no reset and follows the request within three core edges, so a
+    // core reset neither withdraws an acknowledge that the ring may still act on nor reloads the
+    // transfer register out of turn. The ring reset's length covers it as for the other loops.
     duc_sync u_status_req_sync (
         .clk  (core_clk),
-        .rst_n(core_rst_n),
+        .rst_n(1'b1),
         .d    (status_req),
         .q    (status_req_core)
     );
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            status_ack <= 1'b0;
-        end else begin
-            status_ack <= status_req_core;
-        end
+    always_ff @(posedge core_clk) begin
+        status_ack <= status_req_core;
     end
 
     always_ff @(posedge core_clk) begin
