@@ -59,7 +59,7 @@ proc new_cell {master_name name output near} {
     lassign [$near getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm $output] connect $net
     return $inst
 }
