@@ -189,8 +189,8 @@ signoff: lane top views synth-current
 # The final files are named by their absolute paths, so that make finds none of the flow's rules for
 # them and never starts a stage. The build does not record its commit, so name the run and the
 # commit of its flow here whenever the build changes.
-HANDOFF_RUN ?= run Q
-HANDOFF_COMMIT ?= fa4149a
+HANDOFF_RUN ?= run T
+HANDOFF_COMMIT ?= 63d1ba4
 HANDOFF_THREADS ?= 2
 HANDOFF_SIGNOFF_LANE ?= $(BUILD)/signoff/duc_lane
 HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/moira_duc

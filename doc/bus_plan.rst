@@ -85,8 +85,8 @@ with the least margin in its group at that lane, and each margin is the least at
 
 .. budget tables begin
 
-``flow/scripts/budget_tables.py`` generated these tables from the flat timing logs of run Q, clean
-checkout of commit ff5dbb1.
+``flow/scripts/budget_tables.py`` generated these tables from the flat timing logs of run T (commit
+63d1ba4).
 
 .. table:: Setup figures (ns), func mode at the slow corner
 
@@ -108,8 +108,8 @@ checkout of commit ff5dbb1.
    exchange out, slot 0 out 80%, 6.944  T - A = 6.98                    4.027  1.588  1.522  4.071  2.873, lane 3
    exchange out, slot 1 out 53%, 4.600  T - (A + F + C) = 4.63          tied   2.961  2.946  tied   1.639, lane 1
    exchange out, slot 2 out 26%, 2.257  T - (A + 2F + 2C) = 2.28        tied   1.412  1.506  tied   0.751, lane 2
-   ``ring_in_*``        in 40%, 20.000  40% of the 50 ns ring period    1.350  1.057  1.186  1.361  18.639, lane 3
-   ``ring_out_*``       out 40%, 20.000 the same                        4.642  4.744  4.882  3.624  15.118, lane 2
+   ``ring_in_*``        in 40%, 20.000  40% of the 50 ns ring period    1.362  1.057  1.186  1.361  18.638, lane 0
+   ``ring_out_*``       out 40%, 20.000 the same                        4.642  4.744  4.882  3.594  15.118, lane 2
    ``scan_in``          in 40%, 3.472   the top's scan pins take 20%    3.025  2.965  2.972  2.939  0.447, lane 0
                                         and its wires the rest
    ``scan_out``         out 40%, 3.472  the top's scan pins take 25%    2.175  2.236  2.228  2.284  1.188, lane 3
@@ -132,7 +132,7 @@ checkout of commit ff5dbb1.
    exchange out, slot 0 0.107  0.055  0.038  0.122  0.038, lane 2
    exchange out, slot 1 tied   0.563  0.694  tied   0.563, lane 1
    exchange out, slot 2 tied   0.252  0.114  tied   0.114, lane 2
-   ``ring_in_*``        0.066  0.256  0.239  0.268  0.066, lane 0
+   ``ring_in_*``        0.069  0.256  0.239  0.268  0.069, lane 0
    ``ring_out_*``       0.238  0.260  0.267  0.248  0.238, lane 0
    ``scan_in``          0.097  0.101  0.109  0.136  0.078, lane 1
    ``scan_out``         0.105  0.088  0.083  0.138  0.083, lane 2

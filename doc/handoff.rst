@@ -92,7 +92,7 @@ finishing stage does, at the slow and fast corners, both on ``6_final.spef``, wi
 free. ``tests/handoff/bad_input.sh`` shows the check failing on a dropped output delay, an SDC that
 sources the helper, a missing SPEF, a report line it cannot read and a report value 0.02 ns off.
 
-On run Q's files the check passed at both levels with these worst slacks in ns. They rest on the
+On run T's files the check passed at both levels with these worst slacks in ns. They rest on the
 SRAMs' Liberty views, and the top's on the lane's, so they are estimates.
 
 ========== ====== ======================== =============== =============== ===============
@@ -102,7 +102,7 @@ moira_duc  slow   ``6_final.spef``         +0.380          +0.329
 moira_duc  fast   ``6_final.spef``         +2.310          +0.082
 moira_duc  slow   ``moira_duc_slow.spef``  +0.055          +0.381          +15.095
 moira_duc  typ    ``moira_duc_typ.spef``   +1.915          +0.232          +15.391
-moira_duc  fast   ``moira_duc_fast.spef``  +2.328          +0.150          +15.551
+moira_duc  fast   ``moira_duc_fast.spef``  +2.328          +0.113          +15.551
 duc_lane   slow   ``6_final.spef``         +0.328          +0.046
 duc_lane   fast   ``6_final.spef``         +1.051          +0.027
 duc_lane   slow   ``duc_lane_slow.spef``   +0.361          +0.070          +7.464
@@ -133,35 +133,35 @@ of the flow which made the run (``HANDOFF_COMMIT``), and the run's name comes fr
 
 .. handoff manifest begin
 
-The files of run Q, made by the flow at commit ``fa4149a``:
+The files of run T, made by the flow at commit ``63d1ba4``:
 
-================================= ========== ================================ =============================================================
+================================= ========== ================================ ===========================================================
 File                              Bytes      MD5                              Source
-================================= ========== ================================ =============================================================
+================================= ========== ================================ ===========================================================
 ``duc_lane/duc_lane.func.sdc``    161,680    9ae1f78772e46878082a7f0caa0e45b1 written from ``flow/constraints/duc_lane.func.sdc``
-``duc_lane/duc_lane.gds``         25,869,210 69f82bfa3ede93c3c964951638cfd543 ``build/duc_lane/6_final.gds``
+``duc_lane/duc_lane.gds``         25,869,210 aeab67d4a0e49f8d3e132208e9c09cf0 ``build/duc_lane/6_final.gds``
 ``duc_lane/duc_lane.lef``         61,228     72b87dbea14b93d9dc2793702b5071ce ``build/duc_lane/views/duc_lane.lef``
 ``duc_lane/duc_lane.pwr.v``       5,640,534  972eba40b64b482938b2d6f9229a4048 ``build/duc_lane/6_final.pwr.v``
 ``duc_lane/duc_lane.shift.sdc``   162,041    12b13562a5fae5a3575f81c16d25edbe written from ``flow/constraints/duc_lane.shift.sdc``
 ``duc_lane/duc_lane.v``           4,039,051  7747484e8bae4f5a9decaa9490ae0a4a ``build/duc_lane/6_final.v``
 ``duc_lane/duc_lane_fast.lib``    265,920    6ebe05b30d93a212eb6b6dcb88d822ee ``build/duc_lane/views/duc_lane_fast.lib``
-``duc_lane/duc_lane_fast.spef``   22,166,374 e1d7cd0bac2daa7bf511e0f94615e2e8 ``build/signoff/duc_lane/parasitics/fast_1p32V_m40C.spef``
+``duc_lane/duc_lane_fast.spef``   22,166,374 6a0880d6f4eca73efac34d639f597028 ``build/signoff/duc_lane/parasitics/fast_1p32V_m40C.spef``
 ``duc_lane/duc_lane_slow.lib``    265,883    02ba24855d5f87e5c93c8046420cbfc8 ``build/duc_lane/views/duc_lane_slow.lib``
-``duc_lane/duc_lane_slow.spef``   22,166,374 ff66a81614559c00fdbbbc990bcc2436 ``build/signoff/duc_lane/parasitics/slow_1p08V_125C.spef``
+``duc_lane/duc_lane_slow.spef``   22,166,374 e84ede5a4afc326d3b255f0cce314ef7 ``build/signoff/duc_lane/parasitics/slow_1p08V_125C.spef``
 ``duc_lane/duc_lane_typ.lib``     265,909    4ed79d16596b4b215097f5056eeca7f8 ``build/duc_lane/views/duc_lane_typ.lib``
-``duc_lane/duc_lane_typ.spef``    22,166,371 03ac3bd55609f2cded2365eb56eb71d1 ``build/signoff/duc_lane/parasitics/typ_1p20V_25C.spef``
+``duc_lane/duc_lane_typ.spef``    22,166,371 c884d3b98ba007f4b239c94bc0771778 ``build/signoff/duc_lane/parasitics/typ_1p20V_25C.spef``
 ``moira_duc/moira_duc.func.sdc``  86,472     2f631be4a0267b4685933a9a4a76dc60 written from ``flow/constraints/moira_duc.func.sdc``
-``moira_duc/moira_duc.gds``       84,518,762 81369f4c2bc067e5937c4057d703294b ``build/moira_duc/6_final.gds``
+``moira_duc/moira_duc.gds``       84,524,604 f199863a2baaa2229cd301429ce25c59 ``build/moira_duc/6_final.gds``
 ``moira_duc/moira_duc.lef``       30,093     db0a25174c9a180b2214d0988cbd4ecd ``build/moira_duc/views/moira_duc.lef``
-``moira_duc/moira_duc.pwr.v``     20,416,912 cfc8b3a3ec9e0bdf7fe4ff5250fb46d5 ``build/moira_duc/6_final.pwr.v``
+``moira_duc/moira_duc.pwr.v``     20,417,924 c8409ec39188ec85f197d82922775c56 ``build/moira_duc/6_final.pwr.v``
 ``moira_duc/moira_duc.shift.sdc`` 86,582     c11ea077d76258b279aa4b7c73a30ac3 written from ``flow/constraints/moira_duc.shift.sdc``
-``moira_duc/moira_duc.v``         13,125,234 3231afa6aec6ea5480ca0ed8ce00b135 ``build/moira_duc/6_final.v``
-``moira_duc/moira_duc_fast.lib``  142,118    e4a1e59f8d3d627db156dbd4bbc8c5df ``build/moira_duc/views/moira_duc_fast.lib``
-``moira_duc/moira_duc_fast.spef`` 42,587,312 6b7a8100ecbebbb9b9e9ebac09abc906 ``build/signoff/moira_duc_q/parasitics/fast_1p32V_m40C.spef``
-``moira_duc/moira_duc_slow.lib``  142,118    ebc8c066855b297ca421b4082f064ffe ``build/moira_duc/views/moira_duc_slow.lib``
-``moira_duc/moira_duc_slow.spef`` 42,587,312 1b9742a5303f224f833e48d596748839 ``build/signoff/moira_duc_q/parasitics/slow_1p08V_125C.spef``
-``moira_duc/moira_duc_typ.lib``   142,116    da78304c52ce3f35702deb198946cf63 ``build/moira_duc/views/moira_duc_typ.lib``
-``moira_duc/moira_duc_typ.spef``  42,587,309 41c738333f44a511d663c6316264d74f ``build/signoff/moira_duc_q/parasitics/typ_1p20V_25C.spef``
-================================= ========== ================================ =============================================================
+``moira_duc/moira_duc.v``         13,126,084 83a3cba3b015c24ed328429c9efeb71a ``build/moira_duc/6_final.v``
+``moira_duc/moira_duc_fast.lib``  142,118    8e2dd5a755a696ad5e31d409c7ac0d49 ``build/moira_duc/views/moira_duc_fast.lib``
+``moira_duc/moira_duc_fast.spef`` 42,592,314 13465480d51718206550ba7bde00f7d3 ``build/signoff/moira_duc/parasitics/fast_1p32V_m40C.spef``
+``moira_duc/moira_duc_slow.lib``  142,118    234eb8ffc733108703bd254c5f585a63 ``build/moira_duc/views/moira_duc_slow.lib``
+``moira_duc/moira_duc_slow.spef`` 42,592,314 063e62be16408526455e37dc84e5fd15 ``build/signoff/moira_duc/parasitics/slow_1p08V_125C.spef``
+``moira_duc/moira_duc_typ.lib``   142,116    0a16a691d1dd214e41f53c69f9d0aab5 ``build/moira_duc/views/moira_duc_typ.lib``
+``moira_duc/moira_duc_typ.spef``  42,592,311 1e78f914b910e18352158da000eddf8e ``build/signoff/moira_duc/parasitics/typ_1p20V_25C.spef``
+================================= ========== ================================ ===========================================================
 
 .. handoff manifest end

@@ -6,8 +6,11 @@ four instances of the hard partition ``duc_lane``. You integrate the top as a ma
 is needed only for flat timing and for tools that descend into the top. The files that go with
 both levels are listed in the document Hand-off views. Every figure below comes from top run Q and
 lane route 5, both with SIGNOFF PASS, and run Q's figures were rebuilt identical by the clean
-checkout of commit ``ff5dbb1``. Timing and power figures rest on the SRAMs' Liberty views and are
-estimates.
+checkout of commit ``ff5dbb1``. The hand-off views are those of top run T, which is run Q's layout
+with seven cells added to the status loop of the top's ring node. Run T's sign-off, flat timing and
+IR figures equal run Q's, but for the top's worst hold at the fast corner, +0.145 ns in sign-off
+against +0.156 ns, now on the scan hop between the two status copy registers. Timing and power
+figures rest on the SRAMs' Liberty views and are estimates.
 
 Pins
 ----

@@ -360,3 +360,25 @@ Run Q's first ECO trial (t1) failed here: setup -0.227 ns in func at the slow co
 ``cfg_ratio_d[2]`` into ``u_segment.u_resampler.d3_minus_n[17]``, and the scan output hold budgets
 of lanes 0, 1 and 3 (-0.034, -0.051 and -0.019 ns at the fast corner). The second trial's edits for
 both are in ``moira_duc_route.rst``. The run logs are not committed.
+
+Run T
+-----
+
+The same script ran in both modes at the slow and fast corners on run T's final netlist, which is
+run Q's with the status ECO (``moira_duc_run_t.rst``), with the parasitics of run T's own sign-off
+run and of the lane's sign-off run in the same build folder. Every figure of run Q above came out
+again:
+
+============ ============== ============= ============
+Mode, corner Setup (ns)     TNS (ns)      Hold (ns)
+============ ============== ============= ============
+func, slow   +0.055         0             +0.101
+func, fast   +2.288         0             +0.043
+shift, slow  +14.947        0             +0.101
+shift, fast  +15.511        0             +0.043
+============ ============== ============= ============
+
+The worst paths, the boundary table and the lanes' arrivals are run Q's. The nets that the status
+ECO routed again lie in the top's ring node, and they moved only lane 0's ring input budget, whose
+hold margin at the fast corner reads +0.069 ns against run Q's +0.066 ns. The run logs are not
+committed.

@@ -619,3 +619,37 @@ run Q), the failure cases of the antenna and flat timing checks, and the floorpl
 levels (17 of 17 and 45 of 45) all passed, and ``make signoff`` ended with ``signoff: PASS`` and
 exit status 0. The whole clean build, over its three sittings, took about 5 hours 7 minutes of
 running time. The run logs are not committed.
+
+Run T, with the status ECO
+--------------------------
+
+Run T (``moira_duc_run_t.rst``) rebuilt both levels from an empty build folder at commit
+``63d1ba4``. ``signoff run signoff/duc_lane.toml -j 3`` and then ``signoff run
+signoff/moira_duc.toml -j 6 --record`` ran in that build folder and ended::
+
+    SIGNOFF PASS duc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS moira_duc: 31 passed; not applicable: rebuilt, faults, record
+
+The record check is not applicable in a run that writes ``runs/signoff.csv``. The top's equivalence
+check compared the final netlist with the synthesis of the current RTL (``build/current``), and the
+frozen check held the ports, pin shapes, outline and clock tree of the ECO stage's database. The
+top's run took 61 minutes with six jobs, the deck last at 3,696 s.
+
+============================ ================================ ================================
+Figure                       Run Q                            Run T
+============================ ================================ ================================
+setup, slow corner           +0.348 ns                        +0.348 ns
+hold, fast corner            +0.156 ns                        +0.145 ns, ``u_ring.status_shadow[0]``
+                                                              to ``status_shadow[1]``/SCD
+port skew, ``core_clk``      0.364 ns at the slow corner      0.364 ns at the slow corner
+clock pin slew, typical      84 ps                            84 ps
+static IR drop, VDD and VSS  0.188% and 0.134%                0.188% and 0.134%
+power, typical corner        131.97 mW                        131.97 mW
+cell area                    610,010 um2                      610,068 um2
+timed endpoints              19,015                           19,009
+============================ ================================ ================================
+
+The figures are estimates, because they rest on the SRAMs' Liberty views. The status ECO's rerouted
+nets moved the worst hold to the scan hop out of the first status copy register, and the six
+recovery and removal endpoints of the three core-side registers that left the core reset are gone.
+The lane's figures equal route 5's. The run logs are not committed.

@@ -65,6 +65,7 @@ Run                       Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow    
 ``moira_duc`` run S, S9   global route  -0.64    -8.25    +0.02     0 gcells    n/a n/a
 ``moira_duc`` run S, S9   first repair  -0.88    -15.24   -0.12     0 gcells    n/a n/a
 ``moira_duc`` run S, S10  global route  -0.50    -5.99    -0.11     0 gcells    n/a n/a
+``moira_duc`` run T       SIGNOFF PASS  +0.38    0.00     +0.08     0 gcells    0   4,879,952
 ========================= ============= ======== ======== ========= =========== === ===============
 
 The top rows give setup and hold at the clock tree stage, except floorplan 2 and the first run C
@@ -92,11 +93,11 @@ S1 to S5; its repair rows, like run R's, give the timing that a round read befor
 S3's finish failed the scan shift, one DAC register having no clock; S5's and S6's sign-off failed
 on one port register's skew; S7, S8 and S9 were stopped in their second repair round, when their
 routed databases put the DAC or the lanes' registers far from the top's mean, and S10 in its
-detailed routing. Runs A to Q are in
+detailed routing. Run T is run Q's flow rebuilt with the status ECO (``moira_duc_run_t.rst``). Runs A to Q are in
 ``moira_duc_route.rst``; the second
 run C row is read from the flow's extraction at the finish stage, with the detailed router's DRC
 count. Areas are design areas with the macros.
 
 Records: ``eq_taps_trial.rst``, ``duc_lane_route.rst``, ``duc_lane_signoff.rst``, ``moira_duc_route.rst``,
-``moira_duc_run_r.rst``, ``moira_duc_run_s.rst``,
+``moira_duc_run_r.rst``, ``moira_duc_run_s.rst``, ``moira_duc_run_t.rst``,
 ``bus_plan_check.rst``, ``flat_timing.rst``, ``moira_duc_signoff.rst``.

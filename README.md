@@ -7,40 +7,31 @@ rational ratio from 2 to 64, mixes them to a real IF and equalizes the result, a
 segment memory, the resampler, the register ring and four copies of one hardened lane partition,
 `duc_lane`, each with a Farrow interpolator, an NCO with its own SRAM table, a mixer and an equalizer.
 
-![The top after routing, four repair rounds and the ECO stage, run Q](runs/images/moira_duc_route_q.png)
+![The top after routing, four repair rounds and both ECO stages, run T](runs/images/moira_duc_route_t.png)
 
 The lane partition gives SIGNOFF PASS on its own (route 5). Its ECO stage gives each slot 1 exchange
-feedthrough a repeater at each port, so the lane now passes every check of the bus plan. The new
-lane's timing views moved the top's timing-driven placement, so the top was placed, clock-treed and
-routed again over them: its latest run, Q, gives SIGNOFF PASS with 29 checks (the lock check passes
-in the repository, not in its build folder). It runs the repair stage on the routed database in four
-rounds, and then a scripted ECO stage for what the rounds do not read: lanes 0 and 3 get their
-`core_clk` pins off a leaf buffer that drove both over 1.1 mm, so that the four lanes' registers
-arrive within 0.09 ns of each other; three 1x gates on flat timing's worst path get a buffer each;
-every lane's scan output gets a delay cell; and bus spans over 500 um get a repeater. Flat timing
-across both levels passes in both modes at both corners, every lane port budget holds, and both
-levels pass every check of the bus plan. A clean checkout of run Q's flow rebuilt both levels
-identical to run Q, and its `make signoff` ended with `signoff: PASS`: both sign-off runs and every
-project check passed. The RTL is frozen, and the specification gives the outlines that go with it;
-the locked limits hold those outlines as goals, which both levels meet. What is closed and what is
-open is listed below.
+feedthrough a repeater at each port, so the lane passes every check of the bus plan. The top's
+layout is run Q's: a placement, clock tree and routing over lane route 5, the repair stage in four
+rounds on the routed database, and a scripted ECO stage for what the rounds do not read. That stage
+takes the `core_clk` pins of lanes 0 and 3 off a leaf buffer that drove both over 1.1 mm, so that
+the four lanes' registers arrive within 0.09 ns of each other, buffers three 1x gates on flat
+timing's worst path, puts a delay cell after every lane's scan output and repeats bus spans over
+500 um. The top's latest run, T, rebuilds that flow from an empty build folder up to a database
+whose netlist equals run Q's signed-off netlist byte for byte, and then gives the top the status
+loop of the current RTL in a second scripted ECO stage (`flow/moira_duc/eco_status.tcl`). The stage
+adds an AND gate with CORE_READY before and after each of the two status copy registers, and a tie
+cell on the reset pin of each of the three core-side registers of the status loop
+(`runs/moira_duc_run_t.rst`). Run T gives SIGNOFF PASS with 31 checks, the final
+netlist proved equal to a synthesis of the current RTL. Flat timing across both levels passes in
+both modes at both corners, every lane port budget holds, and both levels pass every check of the
+bus plan. The RTL is frozen, and the specification gives the outlines that go with it; the locked
+limits hold those outlines as goals, which both levels meet. What is closed and what is open is
+listed below.
 
-A second top flow, run R, moves each class of violation that run Q's ECO stage repaired by name to
-the stage that causes it: an H-shaped clock branch to the four lane pins of each clock, hung where
-the lanes' registers meet the top's mean arrival; the gather column and the resampler, and each
-SRAM pin channel, on clock subtrees of their own; a registered reset copy beside each segment bank
-(an RTL change, with the specification's reset section and the reset tests to match); and a
-placement repair at 400 um and 0.75 ns of slew. Its ECO stage keeps only a query for long bus
-spans, which finds nothing to do on run Q's repaired database and leaves it unchanged. At global
-routing its trials read -0.53 to -0.68 ns of setup against run Q's -1.31 ns. The third trial's
-first repair round met hold misses of up to 1.4 ns, where the holding registers' clocks crossed the
-back-to-back bank rows, and its routing did not converge; the fifth trial keeps each SRAM pin
-channel's clocks within it and reads hold -0.20 ns at global routing against run Q's -0.82 ns.
-The fifth trial's first repair round routed cleanly with 285 hold endpoints (run Q: 857), and
-after two rounds it read setup -0.71 ns and hold +0.13 ns (run Q: -0.24 and +0.15 ns), where it
-was stopped. Run R's flow
-is on the branch `trial-r` and replaces run Q's on `main` only once its routed run gives SIGNOFF
-PASS with every project check (`runs/moira_duc_run_r.rst`).
+Runs R and S tried to move each class of violation that run Q's ECO stage repairs by name to the
+stage that causes it (`runs/moira_duc_run_r.rst`, `runs/moira_duc_run_s.rst`). None of their
+trials gave SIGNOFF PASS. Their branches were held only on the build machine, which has since been
+replaced, so their flows are not in the repository, and the records keep what they found.
 
 ## Targets and results
 
@@ -50,105 +41,79 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per cycle | 4.000 in every sustained run (R = 2, 64, 10007/1000) | bench `workload`, `burst64`, `burst_frac` |
-| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run Q |
-| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run Q |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (route 5), also from a clean checkout by `make signoff` | `runs/duc_lane_route.rst`, lane route 5; `runs/moira_duc_signoff.rst`, clean checkout of commits `fa4149a` and `ff5dbb1` |
+| SRAM read to DAC port | at most 30 cycles, equal in every lane | 20 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run T |
+| Trigger to NCO apply | at most 5 cycles, same cycle in every lane | 3 cycles in every lane, on the RTL and on both levels' final netlists | `tests/latency/run_latency.sh`, top run T |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (route 5), also from a clean checkout by `make signoff`, and 30 with the lock check in run T's build folder, where route 5 was rebuilt identical | `runs/duc_lane_route.rst`, lane route 5; `runs/moira_duc_signoff.rst`, clean checkout of commits `fa4149a` and `ff5dbb1`, and run T |
 | Lane setup slack, slow corner with 5% OCV | at least 0 | +0.416 ns (estimate) | lane route 5 |
 | Lane hold slack, every corner | at least 0 | +0.051 ns (estimate) | lane route 5 |
 | Lane static IR drop | 2.0% | 0.12%, ideal supplies at its pins | lane route 5 |
 | Lane outline | 1:1.5 at 52% starting utilization | 705.12 x 1058.40 um, 52.4% | lane floorplan |
-| Outline goals | die area within the locked goals | lane 767,266 um2 (767,200 to 767,300), top 8,551,195 um2 (8,550,000 to 8,552,000) | `signoff run --only lock,placement,goals`, lane route 5 and top run Q |
+| Outline goals | die area within the locked goals | lane 767,266 um2 (767,200 to 767,300), top 8,551,195 um2 (8,550,000 to 8,552,000) | `signoff run`, lane route 5 and top run T |
 | Lane DRC and LVS | clean | 0 violations, LVS match | lane route 5 |
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
-| Top cells | 13,000 planned | 18,058 logic cells | top synthesis |
+| Top cells | 13,000 planned | 18,058 logic cells in the layout's synthesis, 18,098 in the current RTL's | top synthesis, `make synth-current` |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks in run Q's build folder and 30 from a clean checkout by `make signoff`, the lock check not applicable outside the repository and passed in it | `runs/moira_duc_signoff.rst`, top run Q; clean checkout of commits `fa4149a` and `ff5dbb1` |
-| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations after each repair round and the ECO stage, no antenna net, deck and LVS pass (sign-off) | top run Q |
-| Top setup and hold, sign-off | at least 0 | setup +0.348 ns at the slow corner in `func`, met in both modes at every corner; hold +0.156 ns (estimate) | `signoff run`, top run Q |
-| Top slew and capacitance, sign-off | within Liberty's limits | no slew, capacitance or fanout miss (estimate) | `signoff run`, top run Q |
-| Top setup and hold, flow extraction | at least 0 | setup +0.38 ns, hold +0.08 ns (estimate) | `runs/moira_duc_route.rst`, top run Q |
-| Top clock pin slew, typical corner | 150 ps | 0 of 3,549 pins over, worst 85 ps (estimate) | `flow/scripts/clock_slew.tcl` and `signoff run`, top run Q |
-| Top setup and hold, flat, both corners | at least 0 | setup +0.055 ns (slow) and +2.288 ns (fast), hold +0.101 ns and +0.043 ns (estimate); every boundary path meets and every lane port budget holds | `runs/flat_timing.rst`, top run Q |
-| Top static IR drop | 1.0% | 0.188% on VDD and 0.134% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run Q |
-| Bus plan | every check of `doc/bus_plan.rst` | top 105 of 105; lane 31 of 31 | `runs/bus_plan_check.rst`, top run Q, lane route 5 |
-| Repeatable build | a clean checkout rebuilds the same design | every database, netlist and view of both levels identical to the main build folder's; GDS and SPEF differ in time stamps alone (run K); at commit `83c03df` the same, but for 3 bytes of the top's clock tree database (run N); at commits `fa4149a` and `ff5dbb1` (run Q's flow) the same: GDS and SPEF differ in dates alone, the top's clock tree database in the same 3 bytes | `runs/moira_duc_signoff.rst`, runs K, N and Q |
-| Hand-off views | every view with its checksum, a stand-alone SDC | GDS, LEF, Liberty at 3 corners, netlists, SPEF at 3 corners, SDC in both modes; the SDC check meets the finish report within 0.01 ns at both levels | `make handoff`, `tests/handoff/check_sdc.sh`, top run Q, lane route 5 |
-| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run Q, lane route 5 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100% and 100% | lane route 5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock and frozen checks, the final netlist proved equal to the current RTL's synthesis | `runs/moira_duc_signoff.rst`, top run T |
+| Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations after each repair round and both ECO stages, no antenna net, deck and LVS pass (sign-off) | top run T |
+| Top setup and hold, sign-off | at least 0 | setup +0.348 ns at the slow corner in `func`, met in both modes at every corner; hold +0.145 ns (estimate) | `signoff run`, top run T |
+| Top slew and capacitance, sign-off | within Liberty's limits | no slew, capacitance or fanout miss (estimate) | `signoff run`, top run T |
+| Top setup and hold, flow extraction | at least 0 | setup +0.38 ns, hold +0.08 ns (estimate) | `runs/moira_duc_run_t.rst`, top run T |
+| Top clock pin slew, typical corner | 150 ps | 0 of 3,533 register clock pins over, worst 84 ps (estimate) | `signoff run`, top run T |
+| Top setup and hold, flat, both corners | at least 0 | setup +0.055 ns (slow) and +2.288 ns (fast), hold +0.101 ns and +0.043 ns (estimate); every boundary path meets and every lane port budget holds | `runs/flat_timing.rst`, top run T |
+| Top static IR drop | 1.0% | 0.188% on VDD and 0.134% on VSS, ideal supplies at the TopMetal2 pins (estimate) | `signoff run`, top run T |
+| Bus plan | every check of `doc/bus_plan.rst` | top 105 of 105; lane 31 of 31 | `tests/busplan`, top run T, lane route 5 |
+| Repeatable build | a clean checkout rebuilds the same design | every database, netlist and view of both levels identical to the main build folder's; GDS and SPEF differ in time stamps alone (run K); at commit `83c03df` the same, but for 3 bytes of the top's clock tree database (run N); at commits `fa4149a` and `ff5dbb1` (run Q's flow) the same: GDS and SPEF differ in dates alone, the top's clock tree database in the same 3 bytes; at commit `63d1ba4`, from an empty build folder on a new machine, lane route 5's netlist and views and run Q's final netlist again, byte for byte | `runs/moira_duc_signoff.rst`, runs K, N and Q; `runs/moira_duc_run_t.rst`, run T |
+| Hand-off views | every view with its checksum, a stand-alone SDC | GDS, LEF, Liberty at 3 corners, netlists, SPEF at 3 corners, SDC in both modes; the SDC check meets the finish report within 0.01 ns at both levels | `make handoff`, `tests/handoff/check_sdc.sh`, top run T, lane route 5 |
+| Scan chains | every flip-flop on a chain, shifting | all ten chains shift on both levels' final netlists | `tests/scan/run.sh`, top run T, lane route 5 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (top's draw) | `signoff run`, top run T |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff run`, top run T |
 
 ## Closed and open
 
 Closed: the specification, the reference model and a bench of twelve runs that all pass on the RTL;
-the lane partition from RTL to GDS with SIGNOFF PASS (route 5, also from a clean checkout), with a
-repeater at each port of every exchange feedthrough; the top to GDS with SIGNOFF PASS (run Q: a new
-placement, clock tree and routing over lane route 5, four repair rounds and the ECO stage), its deck
+the status loop's behaviour through a core reset, checked by the bench's `resets` run and by a unit
+bench of the top's ring node (`tests/status`) that fails on the ring node of run Q's layout; the
+lane partition from RTL to GDS with SIGNOFF PASS (route 5, rebuilt identical in run T), with a
+repeater at each port of every exchange feedthrough; the top to GDS with SIGNOFF PASS (run T: run
+Q's placement, clock tree, routing, four repair rounds and ECO stage, and the status ECO), its deck
 and LVS among the checks; repeatable builds of both levels, shown by a clean checkout whose every
 database, netlist and view equals the main build folder's (run K, run N at commit `83c03df`, and run
-Q at commits `fa4149a` and `ff5dbb1`, whose `make signoff` passed every check), and by run N's
-repair rounds, which rebuilt run M3's databases byte for byte; flat timing across both levels in
-both modes at both corners, with every boundary path and every lane port budget met (run Q); the bus
-plan check of both routed levels (run Q, lane route 5); the scan shift simulation of both levels,
+Q at commits `fa4149a` and `ff5dbb1`, whose `make signoff` passed every check), by run N's repair
+rounds, which rebuilt run M3's databases byte for byte, and by run T, which rebuilt lane route 5 and
+run Q's netlist from an empty build folder on a new machine; flat timing across both levels in both
+modes at both corners, with every boundary path and every lane port budget met (run T); the bus
+plan check of both routed levels (run T, lane route 5); the scan shift simulation of both levels,
 the four-state reset check and the floorplan check; the latency bench on the RTL and on layout
-netlists; the bus plan check, the flat timing script, the stricter antenna check and the lane's ECO
-stage, each shown to fail on bad inputs; the hand-off views (`make handoff`, listed with their
-checksums in the document "Hand-off views") with stand-alone SDCs whose check meets the finish
-report and fails on five bad inputs; the integration notes in tables; the partition budget tables
-of the bus plan, generated from a run's flat timing logs by a script shown to fail on bad inputs;
-CI (`make ci`, passed on commit `52a3a1e` from a fresh clone with an empty home folder, in
-11 minutes).
+netlists; the bus plan check, the flat timing script, the stricter antenna check, the status unit
+bench and the lane's ECO stage, each shown to fail on bad inputs; the hand-off views (`make
+handoff`, listed with their checksums in the document "Hand-off views") with stand-alone SDCs whose
+check meets the finish report and fails on five bad inputs; the integration notes in tables; the
+partition budget tables of the bus plan, generated from a run's flat timing logs by a script shown
+to fail on bad inputs; CI (`make ci`, passed on commit `63d1ba4` from a fresh clone with an empty home folder, in
+9 minutes).
 
 Open (`signoff/pending` lists the project's checks that fail, and has no row today):
 
-- Closure at the cause. Run Q's ECO stage names cells and nets of its own repaired database. Runs
-  R and S move each fix to the stage that causes it, on trial branches, so that the ECO stage
-  finds everything by query and changes nothing on a second run (`runs/moira_duc_run_r.rst`,
-  `runs/moira_duc_run_s.rst`). Run R's fifth trial failed sign-off on one port register's skew
-  (0.507 ns against 0.5). Run S found the register tree's root in the channel between lanes 0 and
-  1, the column subtree 0.9 ns late, and 413 nets drawn straight across the back-to-back bank
-  rows, and fixed them in the clock stage; its third attempt read -0.42 ns at global routing (run
-  Q: -1.31 ns), within the aim of 5% of the period, and reached the finish at +0.16 ns of setup
-  and +0.14 ns of hold on the flow's extraction, with the bus plan, lane clock and ECO second-run
-  checks passing. Its sign-off failed: the clock stage had closed a loop that left one DAC
-  register without a clock, and two port registers stood up to 0.63 ns before the mean arrival.
-  The fifth attempt (branch `trial-s5`) fixed both, reached the finish at +0.27 ns and +0.15 ns,
-  passed the scan shift, the bus plan, the lane clock and ECO second-run checks (`make ci` passed
-  on it from a fresh clone), and 28 of the 29 sign-off steps, drc and lvs among them: `iq_ready`'s
-  register arrived 0.587 ns after the mean, over the 0.5 ns port skew limit, because the port
-  registers were aimed at the subtrees' arrival and not at the mean. Its flat timing also failed:
-  -0.080 ns of setup on the reset path into a DAC register, and the lanes' `scan_in` budgets,
-  broken by up to 0.31 ns of setup and 0.003 ns of hold, with the lanes' registers 0.2 ns before
-  the top's. The sixth attempt (branch `trial-s6`) aims the port registers at the mean and reached
-  the finish at +0.14 ns and +0.14 ns, but its sign-off failed the port skew on one DAC register
-  (0.514 ns), and its lanes' registers arrived 0.2 ns before the top's. Attempts S7 to S10 trace
-  both to the placement estimate on which the clock stage aims: the platform's clock wire setting
-  reads a millimetre clock wire several times slower than routing, so every branch hung far from
-  its node arrived early after routing. S7 and S8 repeat the wires that the stage adds every 400
-  um and aim in measured rounds, S9 repeats the tool's own long wires too, and S10 (branch `trial-s10`) estimates clock
-  wires with the Metal5 and Metal4 layer values, which came nearest to routing on S9's routed
-  database. S7 to S9 were stopped in their second repair round, when probes of their routed
-  databases put the DAC or the lanes' registers up to 0.9 ns before the top's mean. S10's clock
-  stage put every port register within 0.15 ns of the mean and the lanes' registers within 0.04 ns
-  of it at the slow corner on the new estimate, and its global routing read -0.50 ns; it was
-  stopped in detailed routing, so whether routing agrees is not yet measured. The DAC registers'
-  nodes lie up to 0.4 ns apart at the die's corner, which the choice of node alone cannot aim
-  within 0.06 ns (`runs/moira_duc_run_s.rst`). Run Q's flow stays on this branch until a run of
-  the new flow gives SIGNOFF PASS with every project check, and one uninterrupted `make signoff`
-  from a clean checkout of it is still to run.
-
-- Release 1.0 has not been made: it waits for the new flow's sign-off and its uninterrupted
-  `make signoff` from a clean checkout.
-- The derived drivers and loads of the integration notes are in the constraints of run S's
-  branches only; run Q's flow on this branch times its inputs from a `sg13g2_buf_4` and its
-  outputs into 10 fF, the configuration's floor.
-- The clean checkout of run Q's flow ran in three sittings, not in one `make signoff` call: the
-  lane and the top's placement at commit `fa4149a`, the top from its clock tree to GDS, and then,
-  at commit `ff5dbb1` (the views script changed, nothing before it), `make signoff`. Each sitting
-  went on from the build folder that the one before left.
+- Closure at the cause. The top's layout rests on two ECO stages that name what they edit: run Q's,
+  which names cells and nets of its own repaired database, and the status ECO, which names the
+  registers of the ring node in `flow/moira_duc/base`. Runs R and S, which moved run Q's fixes to
+  the stages that cause them, ended without SIGNOFF PASS. The last of them, S10, put every port
+  register within 0.15 ns of the mean and the lanes' registers within 0.04 ns of it on its clock
+  stage's estimate, read -0.50 ns at global routing and was stopped in detailed routing
+  (`runs/moira_duc_run_s.rst`).
+- Release 1.0 has not been made. Run T was built by `make lane`, `make top` and `make views` in one
+  sitting from an empty build folder, and its checks were run in the steps of `tests/signoff.sh`,
+  but one uninterrupted `make signoff` from a clean checkout of it has not run.
+- The derived drivers and loads of the integration notes were in the constraints of run S's
+  branches only, which are not in the repository. The flow times its inputs from a `sg13g2_buf_4`
+  and its outputs into 10 fF, the configuration's floor.
+- The top's layout is synthesized from the ring node in `flow/moira_duc/base`, not from
+  `rtl/top/top_ring_node.sv`. Any other change to the ring node's RTL needs the status ECO extended
+  to it, or a new run of the top; the sign-off's equivalence check fails until one of them is done.
 - Any change to the lane's timing views moves the top's timing-driven placement (runs P and Q
   placed differently from run N), and the top's ECO stage names cells and nets of the repaired
   database, so each lane change means choosing the top's edits again.
-- Thin margins in run Q, all met: flat setup +0.055 ns at the slow corner with the kit's cell
+- Thin margins in runs Q and T, all met: flat setup +0.055 ns at the slow corner with the kit's cell
   Liberty (`u_segment.recip[9]` into `u_segment.u_gather.products[298]`), and lane 2's exchange
   output hold budget into lane 3 at +0.038 ns at the fast corner. The ECO stage set the lanes'
   clock arrivals by its choice of buffers, read back in trials, not by a target that it computes.
@@ -183,8 +148,8 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
 - The placement repair's maximum wire length equals the bus plan's 500 um repeater spacing, so routed
   spans come out just below or above it; the ECO stage repeats the ones above (4 in run Q). A
   margin in the placement repair would need every top stage to run again.
-- The stricter antenna check accepts a ratio up to 1.1 times the kit's limit. On run Q it flagged 5
-  gates at 200.55 and 201.70 against 200 (Ant.b, Metal2 and up), and on runs M3 and N 3 gates of
+- The stricter antenna check accepts a ratio up to 1.1 times the kit's limit. On runs Q and T it flagged
+  the same 5 gates at 200.55 and 201.70 against 200 (Ant.b, Metal2 and up), and on runs M3 and N 3 gates of
   one net at 200.24, which the kit's deck and the sign-off command pass.
 - Two top sign-off runs side by side ran the machine out of memory (47 GB): one deck run of run I
   was killed. Run one top sign-off at a time.
@@ -200,10 +165,11 @@ to a folder outside the checkout before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` (12 to 19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks, the four-state check and the stricter antenna check's failure cases |
+| `make ci` | The test command, run by `.ci/run` (12 to 19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the status unit bench and its failure case, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks, the four-state check and the stricter antenna check's failure cases |
 | `make lane`, `make top` | Each level to GDS and views |
+| `make synth-current` | The top's RTL as it stands, synthesized into `build/current` for the sign-off's equivalence, gate simulation and early checks |
 | `make views` | Abstract and timing views of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks: scan shift, the four-state check, both latencies on the RTL and the final netlists, flat timing in both modes at the slow and fast corners, the bus plan check of both routed databases, the floorplan check and the stricter antenna check of the top's GDS |
+| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks: scan shift, the four-state check, the status unit bench and its failure case, both latencies on the RTL and the final netlists, flat timing in both modes at the slow and fast corners, the bus plan check of both routed databases, the floorplan check and the stricter antenna check of the top's GDS |
 | `make handoff` | The hand-off views of both levels in `build/handoff`, with their manifest; `tests/handoff/check_sdc.sh` then checks the stand-alone SDCs |
 | `tests/run_bench.sh` | The twelve bench runs on the RTL, or on the model with `model` |
 
@@ -280,6 +246,16 @@ bus plan (`bus_plan.rst`), the design review (`design_review.rst`) and the integ
   stopped it on a bad input whose edits were turned into no-ops. From a clean checkout it rebuilt
   route 5 byte for byte.
 - The bench's runs use fixed seeds.
+- The bench's `resets` run reads STATUS once every 8 ring cycles, so the ring cycle between
+  CORE_READY rising after a core reset and the next renewal of the status copy is hit only by
+  chance (it was hit after the 100-cycle reset and not after the 980-cycle one). The status unit
+  bench reads STATUS at every ring cycle and covers it.
+- The status unit bench has no delays and no metastability. Its check that the ring never copies
+  `status_transfer` in a ring cycle in which it changed is a rule on the simulated edges, and it
+  drives PLAYING and UNDERFLOW itself rather than through the playback control.
+- A core reset shorter than a ring cycle may not show in CORE_READY at all. The status copy then
+  takes the cleared values within two renewals, as the specification states, without CORE_READY
+  having read 0.
 - The ports are timed from a `sg13g2_buf_4` and into 10 fF. The integration notes derive each
   interface's driver and load from the chip context, and estimate their effect on run Q's ports
   (the worst port setup at the slow corner goes from 0.354 to 0.317 ns with the kit's Liberty),
