@@ -6,7 +6,8 @@ lane clock pins of lanes 0 and 3 moved off one leaf buffer, a 4x buffer after ea
 ``o21ai`` gates, a delay cell after every lane's ``scan_out[0]``, and repeaters on bus spans over
 500 um. Run R moves each of these to the stage that causes it and gives the ECO stage only what it
 can find by query. It runs in a trial build folder of its own (eight threads) over lane route 5,
-whose views are unchanged, so run Q's flow and databases stay as they were.
+whose views are unchanged, so run Q's flow and databases stay as they were. Its flow was on the
+branch ``trial-r``, which was held only on the build machine and is not in the repository.
 
 Changes
 -------

@@ -6,9 +6,10 @@ port skew of ``accepted_count[12]`` by 7 ps, the bus plan check found a ``lane_c
 channel between lanes 0 and 1, and the ``ring_clk`` lanes spread over 0.062 ns (see
 ``moira_duc_run_r.rst``). Its global routing read -0.68 ns against the aim of -0.43 ns. Run S reads
 run R's fifth trial for the causes and moves each fix to the stage that makes the fault. It runs in
-trial build folders of its own (eight threads) over lane route 5. Its flow is on the branch
-``trial-s5``; run Q's flow stays on the main branch until a run of the new flow gives SIGNOFF PASS
-with every project check.
+trial build folders of its own (eight threads) over lane route 5. Its flow was on the branch
+``trial-s5`` and the later ``trial-s*`` branches named below. These branches were held only on the
+build machine and did not survive its replacement, so they are not in the repository, and this
+record keeps what they found.
 
 Causes found in run R's fifth trial
 -----------------------------------

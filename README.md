@@ -165,7 +165,7 @@ to a folder outside the checkout before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` (12 to 19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the status unit bench and its failure case, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks, the four-state check and the stricter antenna check's failure cases |
+| `make ci` | The test command, run by `.ci/run` (9 to 19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the status unit bench and its failure case, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks, the four-state check and the stricter antenna check's failure cases |
 | `make lane`, `make top` | Each level to GDS and views |
 | `make synth-current` | The top's RTL as it stands, synthesized into `build/current` for the sign-off's equivalence, gate simulation and early checks |
 | `make views` | Abstract and timing views of both levels |
