@@ -89,8 +89,8 @@ bench and the lane's ECO stage, each shown to fail on bad inputs; the hand-off v
 handoff`, listed with their checksums in the document "Hand-off views") with stand-alone SDCs whose
 check meets the finish report and fails on five bad inputs; the integration notes in tables; the
 partition budget tables of the bus plan, generated from a run's flat timing logs by a script shown
-to fail on bad inputs; CI (`make ci`, passed on commit `63d1ba4` from a fresh clone with an empty home folder, in
-9 minutes).
+to fail on bad inputs; CI (`make ci`, passed on commit `63d1ba4` from a fresh clone with an empty
+home folder, in 9 minutes).
 
 Open (`signoff/pending` lists the project's checks that fail, and has no row today):
 
@@ -165,7 +165,7 @@ to a folder outside the checkout before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` (9 to 19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the status unit bench and its failure case, the lane to global placement with its early sign-off, the top's synthesis and early sign-off, the floorplan and scan checks, the four-state check and the stricter antenna check's failure cases |
+| `make ci` | The test command, run by `.ci/run` (9 to 19 minutes from a fresh clone): sign-off of sources, bench, coverage and mutants, the latency bench, the status unit bench and its failure case, the lane to global placement with its early sign-off, the top's synthesis for layout and of the current RTL, with its early sign-off, the floorplan and scan checks, the four-state check and the stricter antenna check's failure cases |
 | `make lane`, `make top` | Each level to GDS and views |
 | `make synth-current` | The top's RTL as it stands, synthesized into `build/current` for the sign-off's equivalence, gate simulation and early checks |
 | `make views` | Abstract and timing views of both levels |
