@@ -333,8 +333,8 @@ sent after BUSY reads 0 always meets the new values.
 Every transfer between the clocks uses such a level request and acknowledge: the commit, the NCO
 table write and the status read. The transferred address, data or configuration is held in a
 transfer register that the sending domain's reset does not clear, from before the request rises
-until the acknowledge falls, and the status from before the acknowledge rises until the request
-falls. A reset of one domain therefore leaves a transfer either done once with its own data or not
+until the acknowledge falls, and the status from the edge at which the acknowledge rises until the
+request falls. A reset of one domain therefore leaves a transfer either done once with its own data or not
 done.
 
 The status read runs without pause. The top raises its request whenever the request and the
