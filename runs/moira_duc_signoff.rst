@@ -653,3 +653,13 @@ The figures are estimates, because they rest on the SRAMs' Liberty views. The st
 nets moved the worst hold to the scan hop out of the first status copy register, and the six
 recovery and removal endpoints of the three core-side registers that left the core reset are gone.
 The lane's figures equal route 5's. The run logs are not committed.
+
+Both levels were then signed off again with the release bars, in folders of their own
+(``signoff run signoff/duc_lane.toml --release -j 3`` and ``signoff run signoff/moira_duc.toml
+--release -j 6``, side by side), and both passed::
+
+    SIGNOFF PASS duc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS moira_duc: 32 passed; not applicable: rebuilt, faults
+
+In the release run the top's record check compared its figures with the ``runs/signoff.csv`` that
+the run above wrote, and passed.

@@ -53,7 +53,7 @@ estimates, because the kit's SRAM views are not correlated to silicon.
 | Lane cells | 18,000 planned | 22,644 logic cells | `runs/eq_taps_trial.rst` |
 | Top cells | 13,000 planned | 18,058 logic cells in the layout's synthesis, 18,098 in the current RTL's | top synthesis, `make synth-current` |
 | Top outline | about 3:1, channels at most 30 um | 5040 x 1678 um core (3.00:1), channels 20 um | `runs/moira_duc_route.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock and frozen checks, the final netlist proved equal to the current RTL's synthesis | `runs/moira_duc_signoff.rst`, top run T |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock and frozen checks, the final netlist proved equal to the current RTL's synthesis; 32 with the release bars | `runs/moira_duc_signoff.rst`, top run T |
 | Top routing | no overflow, no DRC | 0 gcells over capacity at global route; 0 detailed-route violations after each repair round and both ECO stages, no antenna net, deck and LVS pass (sign-off) | top run T |
 | Top setup and hold, sign-off | at least 0 | setup +0.348 ns at the slow corner in `func`, met in both modes at every corner; hold +0.145 ns (estimate) | `signoff run`, top run T |
 | Top slew and capacitance, sign-off | within Liberty's limits | no slew, capacitance or fanout miss (estimate) | `signoff run`, top run T |
@@ -101,7 +101,8 @@ Open (`signoff/pending` lists the project's checks that fail, and has no row tod
   register within 0.15 ns of the mean and the lanes' registers within 0.04 ns of it on its clock
   stage's estimate, read -0.50 ns at global routing and was stopped in detailed routing
   (`runs/moira_duc_run_s.rst`).
-- Release 1.0 has not been made. Run T was built by `make lane`, `make top` and `make views` in one
+- Release 1.0 has not been made. Both levels pass `signoff run --release` in run T's build folder
+  (`runs/moira_duc_signoff.rst`). Run T was built by `make lane`, `make top` and `make views` in one
   sitting from an empty build folder, and its checks were run in the steps of `tests/signoff.sh`,
   but one uninterrupted `make signoff` from a clean checkout of it has not run.
 - The derived drivers and loads of the integration notes were in the constraints of run S's
