@@ -35,6 +35,9 @@ It finds its registers by their synthesized names and stops if one is missing or
     eco: 7 cells new, resized or moved, 13 nets to route again
     eco: 0 antenna nets left
 
+Run again on its own output database, the stage stopped at its first edit with ``eco: the
+database already holds eco_status_clear_0`` and wrote nothing.
+
 Each copy register's next state passes an AND gate with CORE_READY, and so do its two functional
 loads, the read multiplexer and its own hold path; the scan path from its output is left alone.
 The three core-side registers each get a tie cell on their reset pin, as the flow ties every

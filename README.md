@@ -85,7 +85,7 @@ modes at both corners, with every boundary path and every lane port budget met (
 plan check of both routed levels (run T, lane route 5); the scan shift simulation of both levels,
 the four-state reset check and the floorplan check; the latency bench on the RTL and on layout
 netlists; the bus plan check, the flat timing script, the stricter antenna check, the status unit
-bench and the lane's ECO stage, each shown to fail on bad inputs; the hand-off views (`make
+bench, the status ECO stage and the lane's ECO stage, each shown to fail on bad inputs; the hand-off views (`make
 handoff`, listed with their checksums in the document "Hand-off views") with stand-alone SDCs whose
 check meets the finish report and fails on five bad inputs; the integration notes in tables; the
 partition budget tables of the bus plan, generated from a run's flat timing logs by a script shown
