@@ -89,8 +89,8 @@ bench, the status ECO stage and the lane's ECO stage, each shown to fail on bad 
 handoff`, listed with their checksums in the document "Hand-off views") with stand-alone SDCs whose
 check meets the finish report and fails on five bad inputs; the integration notes in tables; the
 partition budget tables of the bus plan, generated from a run's flat timing logs by a script shown
-to fail on bad inputs; CI (`make ci`, passed on commit `63d1ba4` from a fresh clone with an empty
-home folder, in 9 minutes).
+to fail on bad inputs; CI (`make ci`, passed on commits `63d1ba4` and `62e51e7` from fresh clones
+with an empty home folder, in 9 and 8 minutes).
 
 Open (`signoff/pending` lists the project's checks that fail, and has no row today):
 
